@@ -10,7 +10,10 @@ include flow/trg_tile/Makefile
 include flow/trg_top/Makefile
 
 PYTHON  ?= python3
+# signoff runs on a fixed number of cores, so that two runs repeat exactly
+SIGNOFF_JOBS ?= 4
 SIGNOFF ?= signoff
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
 .PHONY: all test model-test xcheck workload bench bumps early floorplan-check floorplan-check-top floorplan-check-routed place flat skew vt-share scan-sim signoff signoff-tile signoff-top clean
 
@@ -36,8 +39,8 @@ workload:
 # ============================================================================
 
 bench:
-	$(SIGNOFF) run signoff/trg_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
-	$(SIGNOFF) run signoff/trg_tile.toml --only design,coverage --out build/signoff/bench_tile
+	$(SIGNOFF_RUN) signoff/trg_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	$(SIGNOFF_RUN) signoff/trg_tile.toml --only design,coverage --out build/signoff/bench_tile
 
 # ============================================================================
 # Placement of both levels
@@ -60,11 +63,11 @@ TILE_PLACED = $(TILE_RESULTS)/3_place.odb
 TILE_GPL    = $(TILE_RESULTS)/3_3_place_gp.odb
 
 early-tile: tile-place
-	$(SIGNOFF) run signoff/trg_tile.toml --early $(TILE_PLACED) --out build/signoff/early_tile
+	$(SIGNOFF_RUN) signoff/trg_tile.toml --early $(TILE_PLACED) --out build/signoff/early_tile
 
 # CI reads the tile's early views: TOP_TILE_DIR=build/trg_tile/abstract_early
 early-top: top-synth
-	$(SIGNOFF) run signoff/trg_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top \
+	$(SIGNOFF_RUN) signoff/trg_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top \
 	  -D tile_views=$(TOP_TILE_DIR)
 
 early: early-tile early-top
@@ -85,10 +88,10 @@ floorplan-check-top: top-place
 
 # The top's check of levels reads the tile's run in build/signoff/trg_tile
 signoff-tile:
-	$(SIGNOFF) run signoff/trg_tile.toml --out build/signoff/trg_tile --record
+	$(SIGNOFF_RUN) signoff/trg_tile.toml --out build/signoff/trg_tile --record
 
 signoff-top:
-	$(SIGNOFF) run signoff/trg_top.toml --out build/signoff/trg_top --record
+	$(SIGNOFF_RUN) signoff/trg_top.toml --out build/signoff/trg_top --record
 
 # Both levels from the RTL to GDS, both sign-off runs and the project's own
 # checks, with a summary in build/signoff_all/summary.txt
