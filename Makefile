@@ -108,16 +108,17 @@ SIGNOFF_TILE  = build/signoff/trg_tile
 SIGNOFF_TOP   = build/signoff/trg_top
 
 # Both levels' final netlists and extracted parasitics, as the sign-off runs
-# wrote them, with each tile copy's parasitics read under its instance. One
+# wrote them (parasitics/SS.spef and FF.spef), with each tile copy's parasitics read under its instance. One
 # sta session a mode and corner.
 flat:
 	@mkdir -p $(FLAT_DIR)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
+	    spef=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
 	    FLAT_TILE_V=$(SIGNOFF_TILE)/layout/final.v FLAT_TOP_V=$(SIGNOFF_TOP)/layout/final.v \
-	    FLAT_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$corner.spef FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$corner.spef \
+	    FLAT_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$spef.spef FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
 	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/sta_$$mode.$$corner.log 2>&1 || status=1; \
 	    grep -h -E "^(mode|corner|setup_wns_ps|hold_wns_ps|FLAT)" $(FLAT_DIR)/$$mode.$$corner.rpt | paste -sd' ' || status=1; \
 	  done; \
@@ -142,8 +143,9 @@ skew:
 	@mkdir -p $(SKEW_DIR)
 	status=0; \
 	for corner in slow fast; do \
+	  spef=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
 	  SKEW_TILE_NETLIST=$(SIGNOFF_TILE)/layout/final.v SKEW_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v \
-	  SKEW_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$corner.spef SKEW_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$corner.spef \
+	  SKEW_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$spef.spef SKEW_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
 	  SKEW_CORNER=$$corner SKEW_REPORT=$(SKEW_DIR)/skew.$$corner.rpt \
 	    sta -no_splash -exit scripts/clock_skew.tcl > $(SKEW_DIR)/skew.$$corner.log 2>&1 || status=1; \
 	  tail -n 1 $(SKEW_DIR)/skew.$$corner.rpt || status=1; \
