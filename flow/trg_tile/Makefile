@@ -67,10 +67,12 @@ TILE_FINAL_INPUTS = $(TILE_STAMPS)/route.hash
 TILE_ECO_INPUTS = $(TILE_STAMPS)/final.hash flow/trg_tile/eco.tcl
 
 TILE_ABSTRACT_INPUTS = $(TILE_STAMPS)/eco.hash \
-                       sdc/trg_tile/abstract.sdc flow/trg_tile/abstract.tcl
+                       sdc/trg_tile/abstract.sdc flow/trg_tile/abstract.tcl \
+                       flow/common/check_annotation.tcl
 
 TILE_ABSTRACT_EARLY_INPUTS = $(TILE_STAMPS)/place.hash \
-                             sdc/trg_tile/abstract.sdc flow/trg_tile/abstract.tcl
+                             sdc/trg_tile/abstract.sdc flow/trg_tile/abstract.tcl \
+                             flow/common/check_annotation.tcl
 
 $(TILE_STAMPS)/synth.hash: FORCE
 	$(call tile_hash,$(TILE_SYNTH_INPUTS))

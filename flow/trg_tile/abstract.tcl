@@ -24,6 +24,13 @@ if {$stage eq "final"} {
     read_sdc sdc/trg_tile/abstract.sdc
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+    # The extraction reaches the timer only through a SPEF
+    set spef $::env(RESULTS_DIR)/abstract_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    source flow/common/check_annotation.tcl
+    check_annotation [ord::get_db_block]
 } else {
     read_db $::env(RESULTS_DIR)/3_place.odb
     source $::env(PLATFORM_DIR)/setRC.tcl
