@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 include flow/trg_tile/Makefile
 include flow/trg_top/Makefile
+include flow/handoff.mk
 
 PYTHON  ?= python3
 # signoff runs on a fixed number of cores, so that two runs repeat exactly

@@ -118,3 +118,41 @@ SDC          One file per mode: ``func``, ``scan_shift``, ``scan_capture``, ``mb
 
 Timing through the SRAMs rests on the abstract SRAM model, which has a
 typical view only, so those figures are estimates.
+
+7.1 Building the views
+----------------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+databases and GDS of both levels. A view is written again only when the
+content of its inputs changes, and the target stops on a missing input or a
+tool error. The files are made as listed below.
+
+=====================================  ===================================================================
+File                                   Made by
+=====================================  ===================================================================
+``trg_top.gds``                        KLayout, the tile's GDS merged into the top's empty tile cell
+``trg_top.lef``                        ``write_abstract_lef``, obstructions following the L outline
+``trg_top_{slow,fast,typical}.lib``    ``write_timing_model``, one OpenROAD session per corner
+``trg_top.v``, ``trg_tile.v``          ``write_verilog``, without fillers, taps and decaps
+``trg_top.spef``, ``trg_tile.spef``    OpenRCX
+``sdc/{func,scan_shift,...}.sdc``      ``write_sdc`` after the mode's constraints are read on the routed top
+``MANIFEST``                           SHA-256 of every view and of the source databases and GDS
+=====================================  ===================================================================
+
+Each timing model session loads one corner's cell libraries, the tile's view
+of the same corner and the SRAM's typical view. It extracts the parasitics
+and times the ports with propagated clocks and without driving cells,
+derates or uncertainty, which the chip applies to the instance. ASAP7 has
+one RC rule file, so each level has one SPEF for every corner.
+
+Each SDC is one self-contained file in ps and fF. The sourced files and the
+port budgets' reference pins are resolved on the routed top at the slow
+corner, and the clocks are propagated. Each file is read back on the written
+netlist and SPEF and must give the same slacks as the database.
+
+The SRAM has no GDS on the build machine, so ``fakeram7_256x32`` stays an
+empty cell in ``trg_top.gds`` and must be replaced by name. Its timing comes
+from the typical view at every corner, as the comment in each Liberty header
+notes. The LEF ``SIZE`` is the bounding box of the L, and because the ASAP7
+technology LEF defines no overlap layer, a placer that checks overlaps by
+that box sees the notch as taken.
