@@ -72,7 +72,8 @@
       "+test=tiles",
       "+test=arm_order",
       "+test=ownership",
-      "+test=drain"
+      "+test=drain",
+      "+test=matcher_words"
     ],
     "timescale": "1ns/1ps"
   },

@@ -731,6 +731,320 @@ package trg_tests_pkg;
                      writes, decisions, edge_count - start));
     endtask
 
+    // ========================================================================
+    // Matcher words at the ports
+    // ========================================================================
+    typedef struct {
+      longint        edge_index;
+      logic [1023:0] word;
+    } drive_t;
+
+    drive_t driven [$];
+    int     response_min = 0;
+    int     response_max = 0;
+
+    function logic [31:0] response_header(logic [2:0] opcode, logic [15:0] address);
+      logic [31:0] word;
+
+      word     = {RESPONSE_MARKER, 1'b0, opcode, ST_OK, address};
+      word[27] = ^word;
+      return word;
+    endfunction
+
+    function void queue_write(logic [15:0] address, logic [31:0] data);
+      bus.queued_requests.push_back(make_header(OP_WRITE, address));
+      bus.queued_requests.push_back(data);
+      bus.expected_responses.push_back(response_header(OP_WRITE, address));
+      writes++;
+    endfunction
+
+    function void queue_read(logic [15:0] address, logic [31:0] data);
+      bus.queued_requests.push_back(make_header(OP_READ, address));
+      bus.expected_responses.push_back(response_header(OP_READ, address));
+      bus.expected_responses.push_back(data);
+    endfunction
+
+    // queued words out and every response checked
+    task drain_queue(input string label);
+      int wrong;
+      int left [2];
+      int now [2];
+
+      wrong = bus.wrong_count;
+      left  = '{-1, -1};
+      while (bus.queued_requests.size() + bus.expected_responses.size() > 0) begin
+        now = '{bus.queued_requests.size(), bus.expected_responses.size()};
+        if (now == left) begin
+          fatal($sformatf("%s: stalled with %0d request words and %0d responses left", label, now[0], now[1]));
+          return;
+        end
+        left = now;
+        #(200 * bus.clk_period);
+        @(negedge bus.clk);
+      end
+      @(negedge bus.clk);
+      if (bus.wrong_count != wrong)
+        fail($sformatf("%s: %0d response words wrong", label, bus.wrong_count - wrong));
+    endtask
+
+    // plane p = word / 4 of the codes of group g = word % 4
+    function void load_word(int t, int m, int word, logic [31:0] value);
+      logic [2:0] code;
+
+      for (int b = 0; b < 32; b++) begin
+        code           = codes[t][m][32 * (word % 4) + b];
+        code[word / 4] = value[b];
+        set_code(t, m, 32 * (word % 4) + b, code);
+      end
+    endfunction
+
+    function bit codes_hit(logic [2:0] table_codes [128], slice_t previous, slice_t current);
+      for (int i = 0; i < 128; i++)
+        if (!code_match(table_codes[i], previous[i], current[i]))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // port value sampled at an edge, from the recorded drives
+    function logic [1023:0] sampled(longint edge_index);
+      logic [1023:0] word;
+
+      word = '0;
+      foreach (driven[i])
+        if (driven[i].edge_index <= edge_index)
+          word = driven[i].word;
+      return word;
+    endfunction
+
+    // Called at a falling edge: the word is sampled from the next edge on.
+    function void drive(logic [1023:0] word);
+      bus.probe_in = word;
+      driven.push_back('{edge_count + 1, word});
+    endfunction
+
+    // Events 0 to MATCHERS-1 take the matchers. Bit 0 of an entry marks a
+    // single hit and feeds condition 0 (OR), bit 1 marks every matcher of
+    // the SRAM's half hit and feeds condition 1 (AND).
+    task route_matchers();
+      int         count;
+      logic [7:0] all_hit;
+      logic [7:0] entries [$];
+
+      for (int t = 0; t < 8; t++) begin
+        for (int e = 0; e < 16; e++)
+          event_sel[t][e] = (e < MATCHERS) ? 5'(2 + e) : 5'd0;
+        for (int k = 0; k <= (MATCHERS - 1) / 4; k++)
+          queue_write(tile_address(t, 8'hD8 + k), event_word(t, k));
+      end
+
+      for (int b = 0; b < 16; b++) begin
+        count   = (b % 2) ? MATCHERS - 8 : 8;
+        count   = (count < 0) ? 0 : count;
+        all_hit = 8'((1 << count) - 1);
+        entries = '{8'h00};
+        lut_entry[b][0] = 2'b00;
+        for (int k = 0; k < count; k++) begin
+          entries.push_back(8'(1 << k));
+          lut_entry[b][1 << k] = 2'b01;
+        end
+        if (count > 1) begin
+          entries.push_back(all_hit);
+          lut_entry[b][all_hit] = 2'b00;
+        end
+        lut_entry[b][all_hit][1] = 1'b1;
+
+        // one matcher short of all, so a miss reads a written entry
+        if (count > 2)
+          for (int k = 0; k < count; k++) begin
+            entries.push_back(all_hit ^ 8'(1 << k));
+            lut_entry[b][all_hit ^ 8'(1 << k)] = 2'b00;
+          end
+        foreach (entries[i]) begin
+          lut_known[b][entries[i]] = 1;
+          queue_write(lut_address(b, entries[i]), 32'(lut_entry[b][entries[i]]));
+        end
+      end
+
+      queue_write(leaf_address(0), 32'h0000_FFFF);
+      queue_write(leaf_address(1), 32'h0000_FFFF);
+      queue_write(node_address(1), 32'h0000_7FFF);
+      queue_write(transition_address(0, 0), transition_word(0, 0, 1'b1));
+      condition = 0;
+      queue_write(ADDR_LUT_LOST, 32'h0);
+      drain_queue("routing");
+    endtask
+
+    // Every matcher word still holds its reset value, the don't-care code,
+    // so every matcher hits on any word and condition 1 triggers on each.
+    task reset_words();
+      word_queue_t words;
+
+      for (int n = 0; n < 6; n++)
+        words.push_back(random_word());
+      select_condition(1);
+      armed_stream(words, "matcher words after reset");
+      select_condition(0);
+    endtask
+
+    // Each word takes its own random value and is read in the next packet.
+    task word_sweep();
+      logic [31:0] value;
+
+      for (int t = 0; t < 8; t++)
+        for (int m = 0; m < MATCHERS; m++)
+          for (int word = 0; word < 12; word++) begin
+            value = $urandom;
+            load_word(t, m, word, value);
+            queue_write(tile_address(t, 16 * m + word), value);
+            queue_read(tile_address(t, 16 * m + word), value);
+          end
+      drain_queue("matcher words");
+    endtask
+
+    // One word of the matcher is rewritten in the packet before the arm.
+    // The hit pair fits the new word and not the old one, and its second
+    // word is the first sample after the arm response, so the decision
+    // eight edges later shows which word the first valid sample met. With
+    // hold set, the pair alternates while a write to the same word is
+    // refused and the word is read back, all while armed.
+    task first_sample(input int t, input int m, input bit hold);
+      logic [2:0]    old_codes [128];
+      int            word;
+      logic [15:0]   address;
+      logic [31:0]   value;
+      slice_t        hit_previous;
+      slice_t        hit_current;
+      logic [1023:0] previous;
+      logic [1023:0] current;
+      logic [1023:0] start;
+      bit            found;
+      bit            bad;
+      bit            busy;
+      bit            expected;
+      bit            seen;
+      int            latency;
+      int            wrong;
+      longint        from;
+      longint        armed;
+      longint        disarmed;
+      longint        last;
+      string         label;
+
+      word    = (MATCHERS * t + m) % 12;
+      address = tile_address(t, 16 * m + word);
+      label   = $sformatf("tile %0d matcher %0d word %0d", t, m, word);
+      foreach (old_codes[i])
+        old_codes[i] = codes[t][m][i];
+      start = sampled(edge_count + 1);
+
+      found = 0;
+      for (int attempt = 0; attempt < 32 && !found; attempt++) begin
+        value = $urandom;
+        load_word(t, m, word, value);
+        hit_pair(t, m, hit_previous, hit_current);
+        previous = random_word();
+        current  = random_word();
+        previous[128 * t +: 128] = hit_previous;
+        current[128 * t +: 128]  = hit_current;
+        found = !codes_hit(old_codes, hit_previous, hit_current)
+             && !expected_trigger(start, previous, bad) && !bad
+             && !expected_trigger(previous, previous, bad) && !bad
+             && expected_trigger(previous, current, bad) && !bad;
+      end
+      if (!found) begin
+        fail($sformatf("%s: no probe pair tells the new word from the old one", label));
+        return;
+      end
+
+      // rewrite, then arm in the next packet
+      driven.delete();
+      driven.push_back('{0, start});
+      drive(previous);
+      put(address, value);
+
+      // The tile strobe leaves a top register at the earliest on the edge
+      // that takes the data word, and the word is written two edges later,
+      // so a response taken within three edges came before the write.
+      latency = int'(cfg.last_response_edge - cfg.last_data_edge);
+      if (latency < 3)
+        fail($sformatf("%s: write response taken %0d edges after its data word", label, latency));
+      if (response_min == 0 || latency < response_min)
+        response_min = latency;
+      if (latency > response_max)
+        response_max = latency;
+
+      cfg.write(ADDR_ARM, 32'h1);
+      from  = cfg.last_header_edge;
+      armed = cfg.last_response_edge;
+      drive(current);
+
+      if (hold) begin
+        busy = 1;
+        fork
+          begin
+            for (int i = 1; busy || i < 4; i++) begin
+              @(negedge bus.clk);
+              drive((i % 2) ? previous : current);
+            end
+          end
+          begin
+            @(negedge bus.clk);
+            @(negedge bus.clk);
+            cfg.write(address, ~value, ST_ARMED);
+            cfg.check(address, value);
+            busy = 0;
+          end
+        join
+      end
+      @(negedge bus.clk);
+      drive('0);
+      @(negedge bus.clk);
+      cfg.write(ADDR_ARM, 32'h0);
+      disarmed = cfg.last_header_edge;
+      last     = cfg.last_response_edge + 2;
+      while (edge_count <= last)
+        @(negedge bus.clk);
+
+      // Samples up to the arm response and from the disarm header on must
+      // decide 0 whether they count as valid or not.
+      wrong = 0;
+      for (longint e = from; e <= last; e++) begin
+        expected = expected_trigger(sampled(e - 9), sampled(e - 8), bad);
+        if (bad)
+          fail($sformatf("%s: sample at edge %0d gives an SRAM address with no LUT entry", label, e - 8));
+        if (e - 8 <= armed || e - 8 >= disarmed) begin
+          if (expected)
+            fail($sformatf("%s: bench error, sample at edge %0d would trigger outside the armed window", label, e - 8));
+          expected = 0;
+        end
+        seen = bus.trig_log.exists(e);
+        if (seen != expected) begin
+          wrong++;
+          if (wrong <= 3)
+            fail($sformatf("%s: trig_out at edge %0d was %0d, expected %0d (arm response at edge %0d)",
+                           label, e, seen, expected, armed));
+        end
+      end
+      if (wrong > 3)
+        fail($sformatf("%s: %0d decisions wrong", label, wrong));
+      decisions += int'(disarmed - armed);
+    endtask
+
+    task run_words();
+      longint start;
+
+      start = edge_count;
+      route_matchers();
+      reset_words();
+      word_sweep();
+      note($sformatf("%0d matcher words written and read back by edge %0d", 8 * MATCHERS * 12, edge_count));
+      for (int t = 0; t < 8; t++)
+        for (int m = 0; m < MATCHERS; m++)
+          first_sample(t, m, m == (7 * t) % MATCHERS);
+      note($sformatf("matcher words: %0d writes, %0d decisions, write responses %0d to %0d edges after the data word, %0d edges",
+                     writes, decisions, response_min, response_max, edge_count - start));
+    endtask
+
   endclass
 
   class trg_tests;
@@ -1775,6 +2089,18 @@ package trg_tests_pkg;
       tap_checks();
     endtask
 
+    // ========================================================================
+    // Test: matcher_words (every matcher word of every tile)
+    // ========================================================================
+    task test_matcher_words();
+      tile_sweep sweep;
+
+      start_run();
+      bus.tck_running = 0;
+      sweep = new(bus, cfg);
+      sweep.run_words();
+    endtask
+
     // TAP checks beside the tile sweep, which leaves the TAP alone
     task test_tiles();
       tile_sweep sweep;
@@ -2262,18 +2588,19 @@ package trg_tests_pkg;
     // ========================================================================
     task run(input string name);
       case (name)
-        "workload":    test_workload();
-        "config":      test_config();
-        "sequencer":   test_sequencer();
-        "reset":       test_reset();
-        "tap_reset":   test_tap_reset();
-        "mbist":       test_mbist();
-        "tap":         test_tap();
-        "tiles":       test_tiles();
-        "arm_order":   test_arm_order();
-        "ownership":   test_ownership();
-        "drain":       test_drain();
-        default:       fatal($sformatf("unknown test %s", name));
+        "workload":      test_workload();
+        "config":        test_config();
+        "sequencer":     test_sequencer();
+        "reset":         test_reset();
+        "tap_reset":     test_tap_reset();
+        "mbist":         test_mbist();
+        "tap":           test_tap();
+        "tiles":         test_tiles();
+        "matcher_words": test_matcher_words();
+        "arm_order":     test_arm_order();
+        "ownership":     test_ownership();
+        "drain":         test_drain();
+        default:         fatal($sformatf("unknown test %s", name));
       endcase
 
       wait_cycles(4);
