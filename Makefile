@@ -11,8 +11,10 @@ include flow/trg_top/Makefile
 include flow/handoff.mk
 
 PYTHON  ?= python3
-# signoff runs on a fixed number of cores, so that two runs repeat exactly
-SIGNOFF_JOBS ?= 4
+# signoff runs on a fixed number of cores, so that two runs repeat exactly.
+# The top's run, whose DRC deck takes most of its time, gets eight.
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
@@ -92,7 +94,7 @@ signoff-tile:
 	$(SIGNOFF_RUN) signoff/trg_tile.toml --out build/signoff/trg_tile --record
 
 signoff-top:
-	$(SIGNOFF_RUN) signoff/trg_top.toml --out build/signoff/trg_top --record
+	$(SIGNOFF) run -j $(SIGNOFF_TOP_JOBS) signoff/trg_top.toml --out build/signoff/trg_top --record
 
 # Both levels from the RTL to GDS, both sign-off runs and the project's own
 # checks, with a summary in build/signoff_all/summary.txt

@@ -49,7 +49,7 @@ figures. Each figure names the run that made it (records in `runs/`).
 | Clock skew | at most 100 ps over tiles and top | tile 28.1 ps at SS (sign-off); over tiles and top not measured yet | R14 |
 | Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops, shifted correctly on the routed netlist; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches | R13, R14 |
 | MBIST on all 16 macros | pass through the TAP | RTL testbench passes; the gate-level run through the TAP needs the routed top netlist | R12 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 28 of 30 and 19 of 20 | R12, R14 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | R12, R16 |
 | Coverage | 90% of lines and branches | 100% and 100% on top and tile | R12 |
 
 The top's IR figure rests on the typical-only SRAM model and on estimated
@@ -69,12 +69,13 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | `make place` | Both levels from RTL through detailed placement, the top on the tile's early views |
 | `make tile-final tile-abstract` | The tile to GDS, and its LEF and Liberty views (slow, typical, fast, one session each) from the routed tile |
 | `make top-final` | The top to GDS on the tile's routed views |
-| `make signoff-tile`, `make signoff-top` | `signoff run` on one level |
+| `make signoff-tile`, `make signoff-top` | `signoff run` on one level, on a fixed four cores for the tile and eight for the top (`SIGNOFF_JOBS`, `SIGNOFF_TOP_JOBS`) |
 | `make flat` | Flat timing of the routed top with every tile copy's parasitics, each mode at SS and FF |
 | `make skew` | Spread of the clk arrival over the registers and SRAM clock pins of the top and all tiles (at most 100 ps) |
 | `make vt-share` | SLVT share of each level (at most 35%) |
 | `make floorplan-check-routed` | Utilization, outline, pins, layers, channels, keep-outs and chain lengths of both routed levels |
 | `make scan-sim` | Shift through all 36 scan channels and MBIST on all 16 SRAMs through the TAP, on the routed netlists |
+| `make handoff` | The hand-off views of `trg_top` in `build/handoff`: merged GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, one SDC a mode, and a SHA-256 manifest |
 | `make floorplan-check-top` | The floorplan check on the placed top |
 | `make model-test` | The reference model's self-test |
 | `make xcheck` | Four-state Icarus check that no control output is unknown after reset |
