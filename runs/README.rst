@@ -176,4 +176,14 @@ typical-only model or on estimated power are estimates.
      - not run
      - 40,601 cells, 3,973 um2
      - r15_top_tree_grt.rst
-
+   * - R16
+     - 87a45c0
+     - tile, top
+     - tile views with parasitics; tile sign-off again (SIGNOFF PASS); top tree, global route and detailed routing on the new views
+     - +3.5 (top, flow)
+     - 0
+     - +6.1 (top, flow)
+     - 0
+     - top: 26 router violations after six passes (M3 spacing to VSS)
+     - 40,300 cells
+     - r16_tile_views_top_route.rst

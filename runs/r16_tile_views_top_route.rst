@@ -106,3 +106,53 @@ The top's clock-gate mutant (R12) still survives. The gated word loads the
 same value half a cycle early, and every port-level observation of the word
 comes at least one packet later, so no test through the ports tells it
 apart.
+
+Top detailed routing
+--------------------
+
+Detailed routing ran on eight threads. A first attempt was stopped by the
+kernel's out-of-memory killer in its third pass (23 GB peak beside two other
+routing runs), and the stage was started again alone. Its passes went as
+shown below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 12,051
+     - 24 min
+   * - 1
+     - 2,779
+     - 35 min
+   * - 2
+     - 2,523
+     - 27 min
+   * - 3
+     - 168
+     - 14 min
+   * - 4 to 6
+     - 26
+     - 13 min
+
+The 26 that remained after the sixth pass are all on M3, 18 spacing and 8
+shorts, and 22 of them involve VSS (``scripts/route_drc_summary.py`` on the
+router's report of that pass)::
+
+    violations 26
+         18  Metal Spacing                M3
+          8  Short                        M3
+         22  net:VSS
+          4  net:VDD
+
+They lie in the top's logic between the tiles. The grid's only shapes on
+M3 there are the landing pads of its via stacks from the M2 rails to the M7
+straps, so those pads are the likely cause. That was not yet checked in the
+layout. The stubborn-tile passes were working on them at the end of this
+record, at about 40 minutes a pass.
+
+The top's first passes are slow for a design whose global route used at
+most a third of any layer. The router's report of those passes was not
+kept, so the cause is not known yet.

@@ -14,11 +14,13 @@ registers in `doc/interface.rst`.
 ![Routed tile](runs/trg_tile_routed.png)
 
 **Status: not signed off.** The tile `trg_tile` is routed and gives
-SIGNOFF PASS in every mode and corner (R14). The top is placed with its
-scan chains and lockup latches, its clock tree is built around the tile's
-insertion delay, and it is being routed; it has no sign-off run yet, and
-neither have the project's flat timing, skew and whole-chip scan checks.
-Every open item stands in `signoff/pending`.
+SIGNOFF PASS in every mode and corner (R14, again in R16). The top is
+placed with its scan chains and lockup latches, and its clock tree is built
+around the tile's insertion delay as the tile's views give it with
+parasitics (R16). The top's detailed routing had not converged at the last
+record (26 violations on M3), so it has no sign-off run yet, and neither
+have the project's flat timing, skew and whole-chip scan checks. Every open
+item stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
@@ -35,7 +37,7 @@ figures. Each figure names the run that made it (records in `runs/`).
 | Probe bits per cycle | 1,024 | 1,024 (testbench workload) | R06 |
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile signed off: setup +91.3 ps, hold +2.4 ps (FF); top: +0.9 ps setup after global route (flow estimate) | R14 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile signed off: setup +91.3 ps, hold +2.4 ps (FF); top: +3.5 ps setup and +6.1 ps hold after global route (flow estimate) | R14, R16 |
 | Flat timing, every mode | setup and hold met at SS and FF | not run on routed netlists yet (R07's placed figures predate the present outline) | |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
