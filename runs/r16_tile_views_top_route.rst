@@ -156,3 +156,25 @@ record, at about 40 minutes a pass.
 The top's first passes are slow for a design whose global route used at
 most a third of any layer. The router's report of those passes was not
 kept, so the cause is not known yet.
+
+Tile rebuilt from a clean clone
+-------------------------------
+
+``make signoff`` was started in a fresh clone of commit f465bdf with an
+empty build folder, beside the runs above (the tile's abstract script was
+brought to 4f998ec before its stage ran). Its first step, the tile from RTL
+to GDS and views, passed in 17,050 s on four threads, including 22 minutes
+in which the run was held to leave memory to the top. The result matches
+the working build exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Against the working build
+   * - ``5_route.odb``, ``6_1_fill.odb``, ``6_final.odb``, ``6_final.v``, ``6_final.sdc``
+     - identical
+   * - LEF and the slow, typical and fast Liberty views
+     - identical
+   * - ``6_final.gds``
+     - same size, 954 bytes differ, all in the date fields of the 159 structures
