@@ -177,4 +177,4 @@ the working build exactly.
    * - LEF and the slow, typical and fast Liberty views
      - identical
    * - ``6_final.gds``
-     - same size, 954 bytes differ, all in the date fields of the 159 structures
+     - same size, 954 bytes differ, all in the date fields of the library and its 158 structures
