@@ -136,6 +136,12 @@ shown below.
    * - 4 to 6
      - 26
      - 13 min
+   * - 7
+     - 4
+     - 37 min
+   * - 8 to 10
+     - 4
+     - about 3 min each
 
 The 26 that remained after the sixth pass are all on M3, 18 spacing and 8
 shorts, and 22 of them involve VSS (``scripts/route_drc_summary.py`` on the
@@ -147,11 +153,21 @@ router's report of that pass)::
          22  net:VSS
           4  net:VDD
 
-They lie in the top's logic between the tiles. The grid's only shapes on
-M3 there are the landing pads of its via stacks from the M2 rails to the M7
-straps, so those pads are the likely cause. That was not yet checked in the
-layout. The stubborn-tile passes were working on them at the end of this
-record, at about 40 minutes a pass.
+They lie in the top's logic between the tiles. The stubborn-tile passes
+brought them to 4 in the seventh pass, and passes 8 to 10 left those 4::
+
+    Metal Spacing  VSS, net7372   M3 (133.812, 224.657)
+    Metal Spacing  VSS, net7355   M3 (155.484, 153.869)
+    Short          _16664_, VSS   M3 (165.996, 208.423)
+    Short          _12779_, VDD   M3 (147.276, 231.373)
+
+The power shapes at these points were read from the global-route database.
+Each is the M3 landing bar of a via stack from an M2 rail to an M7 strap
+(``VIA23_1_7_78_78`` and ``VIA34_1_7_78_78``, seven cuts over 0.51 um
+across a vertical M3 track), and each violation sits at the end of such a
+bar. Stacks whose M3 to M6 pads lie on the routing tracks, or that are
+narrower on M3, are the change to try at the next build of the top's grid.
+Detailed routing was still running at the end of this record.
 
 The top's first passes are slow for a design whose global route used at
 most a third of any layer. The router's report of those passes was not
