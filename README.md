@@ -85,7 +85,10 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 
 Build products go to `build/`, which may be a link to a cache folder. Stages
 are redone when the content of their inputs changes. `make test` took 13 minutes from a fresh clone with an empty `build/` on the
-15-core build machine, beside a routing run on eight threads (commit a3b0aed).
+15-core build machine, beside a routing run on eight threads (commit a3b0aed). From a fresh clone,
+`make signoff` rebuilt the tile to GDS and views in 4 h 44 min on four
+threads, identical to the working build but for the GDS's date fields (R16);
+the top's part of that run has not finished yet.
 
 ## Layout of the repository
 
