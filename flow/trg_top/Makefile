@@ -50,7 +50,8 @@ TOP_CTS_INPUTS    := $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
                      $(TOP_FLOW)/route.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
                      flow/common/clock_wire.tcl flow/common/post_cts.tcl \
                      sdc/trg_top/flow.sdc sdc/trg_top/clocks_ports.sdc
-TOP_FINAL_INPUTS  := $(TOP_FLOW)/layer_rc.tcl
+TOP_TILE_GDS      ?= build/trg_tile/orfs/results/asap7/trg_tile/base/6_final.gds
+TOP_FINAL_INPUTS  := $(TOP_FLOW)/layer_rc.tcl $(TOP_TILE_GDS)
 
 # ============================================================================
 # ORFS
@@ -192,9 +193,11 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS_WIDE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The GDS takes the tile's layout in; the SRAM has none on this machine and
+# stays an empty cell (GDS_ALLOW_EMPTY)
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_WIDE) do-finish
-	$(TOP_ORFS_WIDE) do-gds
+	$(TOP_ORFS_WIDE) ADDITIONAL_GDS=$(TOP_TILE_GDS) do-gds
 	touch $@
 
 $(TOP_BUILD)/reports/placed_%.txt: $(TOP_STAMPS)/place.done sdc/trg_top/%.sdc sdc/trg_top/clocks_ports.sdc \
