@@ -79,7 +79,7 @@ define top_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-synth top-grid top-floorplan top-ir top-ir-placed top-place top-report top-picture
+.PHONY: top-synth top-grid top-floorplan top-ir top-ir-placed top-place top-report top-picture top-picture-routed
 .PHONY: top-cts top-grt top-route top-final
 .PHONY: top-clean FORCE
 
@@ -95,6 +95,7 @@ top-ir:        $(TOP_BUILD)/ir_floorplan.rpt
 top-ir-placed: $(TOP_BUILD)/ir_placed.rpt
 top-report:    $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/placed_$(mode).txt)
 top-picture:   $(TOP_BUILD)/placed.png
+top-picture-routed: $(TOP_BUILD)/routed.png
 
 FORCE:
 
@@ -211,6 +212,10 @@ $(TOP_BUILD)/reports/placed_%.txt: $(TOP_STAMPS)/place.done sdc/trg_top/%.sdc sd
 $(TOP_BUILD)/placed.png: $(TOP_STAMPS)/place.done $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=$@
+
+$(TOP_BUILD)/routed.png: $(TOP_STAMPS)/final.done $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_routed PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=$@
 
 top-clean:
 	rm -rf $(TOP_WORK) $(TOP_STAMPS) $(TOP_GRID_TCL) $(TOP_GRID_MK)
