@@ -190,10 +190,19 @@ class Netlist:
             raise Failure(f"{path} holds no module {module}")
         self.pieces = text.split(";")
         self.instances = {}
+        wires = set(re.findall(r"^\s*wire\s+(\w+)\s*;", text, re.M))
         for index, piece in enumerate(self.pieces):
             found = statement_instance(piece)
             if found:
                 master, name = found
+
+                # Verilator refuses an instance named like a net, which the
+                # flow allows (the clock hook's delay buffers)
+                if name in wires:
+                    renamed = f"{name}_cell"
+                    self.pieces[index] = re.sub(r"(\b%s\s+)%s\b" % (re.escape(master), re.escape(name)),
+                                                lambda match: match.group(1) + renamed, piece, count=1)
+                    name = renamed
                 self.instances[plain_name(name)] = (index, master)
 
     def masters(self):
@@ -268,8 +277,16 @@ def read_chains(path, first_channel):
         if row and current is None:
             header[int(row.group(1))] = int(row.group(2))
             continue
-        entry = re.match(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)$", text)
+
+        # The top's report also lists the tile channels and their latches,
+        # which the tile's own report describes flop by flop
+        channel = re.match(r"^(\d+)\s+(\d+)\s+(u_tile\d+)\s+(\d+)\s+(\S+)\s+(\S+)$", text)
+        if channel and current is None:
+            continue
+        entry = re.match(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)(?:\s+(latch|gate))?$", text)
         if entry and current is not None:
+            if entry.group(4) == "gate":
+                continue
             listed[current].append(plain_name(entry.group(1)))
             continue
         raise Failure(f"{path}:{number}: line not understood: {text}")

@@ -80,7 +80,7 @@ define top_hash
 endef
 
 .PHONY: top-synth top-grid top-floorplan top-ir top-ir-placed top-place top-report top-picture top-picture-routed
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-final top-eco
 .PHONY: top-clean FORCE
 
 top-place:     $(TOP_STAMPS)/place.done
@@ -88,7 +88,8 @@ top-synth:     $(TOP_STAMPS)/synth.done
 top-cts:       $(TOP_STAMPS)/cts.done
 top-grt:       $(TOP_STAMPS)/grt.done
 top-route:     $(TOP_STAMPS)/route.done
-top-final:     $(TOP_STAMPS)/final.done
+top-final:     $(TOP_STAMPS)/eco.done
+top-eco:       $(TOP_STAMPS)/eco.done
 top-grid:      $(TOP_GRID_TCL)
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-ir:        $(TOP_BUILD)/ir_floorplan.rpt
@@ -119,6 +120,9 @@ $(TOP_STAMPS)/cts.hash: FORCE
 
 $(TOP_STAMPS)/final.hash: FORCE
 	$(call top_hash,$(TOP_FINAL_INPUTS))
+
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash FORCE
+	$(call top_hash,$(TOP_STAMPS)/final.hash $(TOP_FLOW)/eco.tcl)
 
 # ============================================================================
 # Synthesis
@@ -201,6 +205,15 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_WIDE) ADDITIONAL_GDS=$(TOP_TILE_GDS) do-gds
 	touch $@
 
+# The ECO edits the filled database, and the final stage and GDS are written
+# again from it
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
+	$(TOP_ORFS_WIDE) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS_WIDE) do-6_report
+	$(TOP_ORFS_WIDE) ADDITIONAL_GDS=$(TOP_TILE_GDS) do-gds
+	touch $@
+
 $(TOP_BUILD)/reports/placed_%.txt: $(TOP_STAMPS)/place.done sdc/trg_top/%.sdc sdc/trg_top/clocks_ports.sdc \
                                    flow/common/placed_report.tcl
 	@mkdir -p $(@D)
@@ -213,7 +226,7 @@ $(TOP_BUILD)/placed.png: $(TOP_STAMPS)/place.done $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=$@
 
-$(TOP_BUILD)/routed.png: $(TOP_STAMPS)/final.done $(TOP_FLOW)/picture.tcl
+$(TOP_BUILD)/routed.png: $(TOP_STAMPS)/eco.done $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture_routed PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=$@
 
