@@ -130,7 +130,7 @@ tool error. The files are made as listed below.
 =====================================  ===================================================================
 File                                   Made by
 =====================================  ===================================================================
-``trg_top.gds``                        KLayout, the tile's GDS merged into the top's empty tile cell
+``trg_top.gds``                        The flow's merged GDS of the top and tile, checked in KLayout
 ``trg_top.lef``                        ``write_abstract_lef``, obstructions following the L outline
 ``trg_top_{slow,fast,typical}.lib``    ``write_timing_model``, one OpenROAD session per corner
 ``trg_top.v``, ``trg_tile.v``          ``write_verilog``, without fillers, taps and decaps

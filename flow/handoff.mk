@@ -42,7 +42,8 @@ HANDOFF_RCX_RULES    ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
 HANDOFF_SRAM          = fakeram7_256x32
 HANDOFF_SRAM_LIB      = $(HANDOFF_PLATFORM)/lib/NLDM/$(HANDOFF_SRAM).lib
 HANDOFF_SRAM_GDS     ?= $(wildcard $(HANDOFF_PLATFORM)/gds/$(HANDOFF_SRAM).gds)
-HANDOFF_MACRO_GDS    ?= $(HANDOFF_TILE_GDS) $(HANDOFF_SRAM_GDS)
+# The top's GDS from the flow already holds the tile's layout
+HANDOFF_MACRO_GDS    ?= $(HANDOFF_SRAM_GDS)
 HANDOFF_GDS_ABSTRACT ?= $(if $(HANDOFF_SRAM_GDS),,$(HANDOFF_SRAM))
 
 HANDOFF_LIB_NOTE     ?= $(HANDOFF_SRAM) arcs come from its typical-only view at every corner, so timing through the SRAMs is an estimate
@@ -79,7 +80,7 @@ HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc
 HANDOFF_LIBERTY = $(HANDOFF_TOP)_slow.lib $(HANDOFF_TOP)_fast.lib $(HANDOFF_TOP)_typical.lib
 HANDOFF_VIEWS   = $(HANDOFF_TOP).gds $(HANDOFF_SLOW) $(HANDOFF_TOP)_fast.lib $(HANDOFF_TOP)_typical.lib \
                   $(HANDOFF_LOWER) $(HANDOFF_SDCS)
-HANDOFF_SOURCES = $(HANDOFF_ODB) $(HANDOFF_GDS) $(if $(HANDOFF_TILE),$(HANDOFF_TILE_ODB)) $(HANDOFF_MACRO_GDS) \
+HANDOFF_SOURCES = $(HANDOFF_ODB) $(HANDOFF_GDS) $(if $(HANDOFF_TILE),$(HANDOFF_TILE_ODB) $(HANDOFF_TILE_GDS)) $(HANDOFF_MACRO_GDS) \
                   $(filter-out $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_%,$(HANDOFF_LIBS_all))
 
 .PHONY: handoff handoff-clean

@@ -179,11 +179,11 @@ typical-only model or on estimated power are estimates.
    * - R16
      - 87a45c0
      - tile, top
-     - tile views with parasitics; tile sign-off again (SIGNOFF PASS); top tree, global route and detailed routing on the new views
-     - +3.5 (top, flow)
+     - tile views with parasitics; tile sign-off again (SIGNOFF PASS); top routed to GDS, whole sign-off run (fails), flat timing, skew, scan and MBIST run
+     - flat -13.2
+     - -20.3 (flat)
+     - -24.8 (top sign-off, FF)
      - 0
-     - +6.1 (top, flow)
-     - 0
-     - top: 26 router violations after six passes (M3 spacing to VSS)
-     - 40,300 cells
+     - top: 0 router violations after 25 passes (3 h 14 min)
+     - 40,300 cells; skew 131.8 ps; IR 0.86%
      - r16_tile_views_top_route.rst

@@ -142,6 +142,15 @@ shown below.
    * - 8 to 10
      - 4
      - about 3 min each
+   * - 11 to 18
+     - 2
+     - about 3 min each
+   * - 19 to 24
+     - 1
+     - about 3 min each
+   * - 25
+     - 0
+     -
 
 The 26 that remained after the sixth pass are all on M3, 18 spacing and 8
 shorts, and 22 of them involve VSS (``scripts/route_drc_summary.py`` on the
@@ -154,7 +163,8 @@ router's report of that pass)::
           4  net:VDD
 
 They lie in the top's logic between the tiles. The stubborn-tile passes
-brought them to 4 in the seventh pass, and passes 8 to 10 left those 4::
+brought them to 4 in the seventh pass, and the last of them went in the
+25th. Those left after the tenth pass were these::
 
     Metal Spacing  VSS, net7372   M3 (133.812, 224.657)
     Metal Spacing  VSS, net7355   M3 (155.484, 153.869)
@@ -167,7 +177,14 @@ Each is the M3 landing bar of a via stack from an M2 rail to an M7 strap
 across a vertical M3 track), and each violation sits at the end of such a
 bar. Stacks whose M3 to M6 pads lie on the routing tracks, or that are
 narrower on M3, are the change to try at the next build of the top's grid.
-Detailed routing was still running at the end of this record.
+Detailed routing ended clean after 3 h 14 min on eight threads, with a peak
+of 27.8 GB.
+
+The stock final stage then stopped (ODB-1111) when it deleted every
+obstruction of the block before writing the DEF. The top's die is an L, and
+the database keeps system obstructions over the notch on every layer, which
+cannot be deleted. The top's hook ahead of the final report
+(``flow/trg_top/layer_rc.tcl``) now passes over obstructions of that kind.
 
 The top's first passes are slow for a design whose global route used at
 most a third of any layer. The router's report of those passes was not
@@ -194,3 +211,143 @@ the working build exactly.
      - identical
    * - ``6_final.gds``
      - same size, 954 bytes differ, all in the date fields of the library and its 158 structures
+
+Top final stage, ECO and checks
+-------------------------------
+
+The final stage also needed the tile's GDS, which the top's merge now takes
+in (``ADDITIONAL_GDS``). The SRAM has no GDS on this machine and stays an
+empty cell. The flow's final report, with both corners loaded, read::
+
+    worst slack max 18.76
+    clk period_min = 981.24 fmax = 1019.12
+    max slew violation count 56
+    max cap violation count 1
+
+Its worst hold path runs from ``probe_in[450]`` through one input buffer to
+``u_tile3/probe_in[66]`` (-33.7 ps). The tile's view asks for 85 ps of hold
+at that pin, because its own tree is long, and the pin's clock arrives
+through the top's tile tree, where the wire into ``u_tile3_clock_buffer``
+shows 185 ps of slew.
+
+The first sign-off attempt stopped in Yosys on five cells named like their
+nets (``register_clock_delay_0`` to ``_4``, the delay buffers of the clock
+hook). An ECO stage on the routed database (``flow/trg_top/eco.tcl``,
+``make top-eco``) renames them, and the final stage and GDS were written
+again. The clock hook itself keeps the clash until the top's tree is built
+again.
+
+The project's own checks on the routed databases gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make vt-share``
+     - PASS: tile 8.0% of cells (4.6% of area), top 5.5% (4.1%), at most 35%
+   * - ``make floorplan-check-routed``
+     - PASS on both levels: channels 8.10 um at most, top chains 1,012 to 1,013 flops, longest tile chain 1,340
+   * - ``make scan-sim``
+     - PASS on the renamed final netlists: all 36 channels shift, ``scan_out`` low with ``scan_en`` low, MBIST passes on all 16 SRAMs through the TAP and finds a fault put in SRAM 11 only (312 s)
+   * - ``make handoff``
+     - done on the routed top: merged GDS, LEF, Liberty at SS, TT and FF, both netlists and SPEF, four SDC files, each read back to equal slacks (about 7 minutes)
+
+Top sign-off run and flat timing
+--------------------------------
+
+``make signoff-top`` ran on the renamed database with eight cores. The
+checks that finished are listed below, by how they ended. A check that
+failed only because its pending row had nothing left to fail under passed
+on its own, and its row was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, rebuilt, size, design, placement, grid, corners, bench, macros, exceptions, sdc, coverage, mutants, structure (184 listed latches), equiv, parasitics, lvs, power, routing, rtl, ir
+   * - Fail
+     - gatesim, crossings, electrical, slack, clocks, constrained
+
+The failures, with their worst figures, are these.
+
+- ``gatesim``: the synthesized top fails every bench run at its start. One
+  response word (``fb238ad6``) arrives with no request at edge 31. The
+  RTL passes the same runs, and the cause has not been found.
+- ``crossings``: ``tap_trst_n`` reaches 39 TAP registers with no
+  ``[[crossing]]`` entry, ``u_mbist.bist_sel`` reaches the TAP's busy
+  synchroniser in scan_capture and mbist, and the entry for
+  ``u_mbist.mbist_ack`` and ``u_mbist.busy`` matches nothing left over.
+- ``electrical``: 56 pins over the 0.32 ns slew limit at SS (worst
+  0.432 ns) and one output at 97.1 fF against 92.16 fF.
+- ``slack``: hold at FF -24.8 ps in every mode, from ``probe_in[450]``
+  through one input buffer to ``u_tile3/probe_in[66]`` (231 endpoints);
+  in scan_shift, output setup at SS -124.5 ps from ``scan_lockup_out_13``
+  to ``scan_out[13]`` (6 of 72 endpoints).
+- ``clocks``: clock slew at TT up to 119.1 ps against 60 ps at 35 of 4,351
+  clock pins.
+- ``constrained``: ``scan_in[32]`` to ``scan_in[35]`` have no input delay
+  outside scan_shift.
+
+The static IR drop with the bumps as sources (216 points a rail) was
+0.75% on VDD and 0.86% on VSS, against the top's 1.9% share.
+
+``make flat`` read both levels' sign-off netlists and parasitics, one mode
+and corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - func
+     - -13.2 ps
+     - +17.3 ps
+     - +208.4 ps
+     - -18.8 ps
+   * - scan_shift
+     - -131.5 ps
+     - +5.1 ps
+     - 0.0 ps
+     - -18.8 ps
+   * - scan_capture
+     - -13.2 ps
+     - +17.3 ps
+     - +208.4 ps
+     - -18.8 ps
+   * - mbist
+     - -13.2 ps
+     - +17.3 ps
+     - +208.4 ps
+     - -18.8 ps
+
+The setup miss in the functional modes runs from
+``u_trg_cfg.request_header[0]`` to ``u_tile3/u_cfg.word_select[12]``, a
+path that the tile's view times within budget. The hold miss is the same
+probe path into ``u_tile3`` that sign-off found. Each session reported
+2,789 drivers without parasitics. The flat script lists them but does not
+judge them; the skew script, on the same netlists and parasitics, finds that
+all 2,789 drive no load.
+
+``make skew`` measured the clk arrival at every register and SRAM clock
+pin of the top and the eight tiles at SS, from the same netlists and
+parasitics::
+
+    group      sinks   late_min   late_max  late_sprd
+    top         4235      417.3      514.3       97.0
+    u_tile3     5360      464.8      498.6       33.8
+    u_tile7     5360      413.7      447.5       33.8
+    sram          16      456.7      545.5       88.8
+    all        47131      413.7      545.5      131.8
+    SKEW FAIL 131.8 ps over 100 ps
+
+The SRAM clock pins come latest, up to 545.5 ps, and the tiles' arrivals
+differ by 51 ps between ``u_tile7`` and ``u_tile3``. The flow's estimate
+had put the tile pins within 13.3 ps and the registers within 0.2 ps of
+their target, so the top's tree must be balanced again on extracted
+parasitics.

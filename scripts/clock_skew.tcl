@@ -99,7 +99,7 @@ if {$unlinked ne ""} {
 
 set tile_copies 8
 set tiles {}
-foreach tile [get_cells u_tile*] {
+foreach tile [get_cells -filter "ref_name == trg_tile" u_tile*] {
   lappend tiles [get_full_name $tile]
 }
 set tiles [lsort -dictionary $tiles]

@@ -37,7 +37,7 @@ if {![link_design trg_top]} {
 # ============================================================================
 
 read_spef $::env(FLAT_TOP_SPEF)
-set tiles [get_cells u_tile*]
+set tiles [get_cells -filter "ref_name == trg_tile" u_tile*]
 if {[llength $tiles] != 8} {
   puts stderr "flat_timing: [llength $tiles] tile instances"
   exit 1

@@ -9,18 +9,18 @@ probe sample. It is built in ASAP7 with full scan and with memory BIST through
 an IEEE 1149.1 TAP. The design is described in `doc/spec.rst`, its ports and
 registers in `doc/interface.rst`.
 
-![Placed top level](runs/trg_top_placed.png)
+![Routed top level](runs/trg_top_routed.png)
 
 ![Routed tile](runs/trg_tile_routed.png)
 
 **Status: not signed off.** The tile `trg_tile` is routed and gives
 SIGNOFF PASS in every mode and corner (R14, again in R16). The top is
-placed with its scan chains and lockup latches, and its clock tree is built
-around the tile's insertion delay as the tile's views give it with
-parasitics (R16). The top's detailed routing had not converged at the last
-record (26 violations on M3), so it has no sign-off run yet, and neither
-have the project's flat timing, skew and whole-chip scan checks. Every open
-item stands in `signoff/pending`.
+routed to GDS on the tile's views with parasitics (R16), and its whole
+sign-off run fails on gate-level simulation, crossings, slew, hold at FF,
+clock slew and four unconstrained scan inputs. Flat timing misses by
+13.2 ps of setup and 18.8 ps of hold, and the clock spreads 131.8 ps over
+tiles, top and SRAMs. The scan shift and MBIST run through the TAP passes
+on the routed netlists. Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
@@ -37,20 +37,20 @@ figures. Each figure names the run that made it (records in `runs/`).
 | Probe bits per cycle | 1,024 | 1,024 (testbench workload) | R06 |
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile signed off: setup +91.3 ps, hold +2.4 ps (FF); top: +3.5 ps setup and +6.1 ps hold after global route (flow estimate) | R14, R16 |
-| Flat timing, every mode | setup and hold met at SS and FF | not run on routed netlists yet (R07's placed figures predate the present outline) | |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile signed off: setup +91.3 ps, hold +2.4 ps (FF); top sign-off: setup met, hold -24.8 ps at FF (probe inputs into a tile), scan_out -124.5 ps in scan_shift | R14, R16 |
+| Flat timing, every mode | setup and hold met at SS and FF | setup -13.2 ps at SS (config path into a tile), -131.5 ps in scan_shift; hold -18.8 ps at FF | R16 |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
 | Top size | about 12,000 cells | 19,581 logic cells placed (flow count) | R04 |
 | Tile utilization | 58% routed | 56.9% routed (85.86 um outline) | R11, R14 |
 | Tile aspect ratio | at most 1.5 | 1.0 (85.86 um square) | R11 |
 | Channels between tiles | at most 12 um | 8 um | R04 |
-| SLVT share | at most 35% per level | tile 8.0% of cells (4.6% of area) routed, top 5.8% (4.3%) placed | R14 |
-| Static IR drop, top share | 1.9% at peak | VDD 1.43%, VSS 1.21% at the floorplan (estimate) | R05 |
+| SLVT share | at most 35% per level | tile 8.0% of cells (4.6% of area), top 5.5% (4.1%), both routed | R16 |
+| Static IR drop, top share | 1.9% at peak | VDD 0.75%, VSS 0.86% (top sign-off, bump sources) | R16 |
 | Static IR drop, tile share | 0.5% at peak | VDD 0.24%, VSS 0.18% (tile sign-off, fed over its top straps) | R14 |
-| Clock skew | at most 100 ps over tiles and top | tile 28.1 ps at SS (sign-off); over tiles and top not measured yet | R14 |
-| Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops, shifted correctly on the routed netlist; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches | R13, R14 |
-| MBIST on all 16 macros | pass through the TAP | RTL testbench passes; the gate-level run through the TAP needs the routed top netlist | R12 |
+| Clock skew | at most 100 ps over tiles and top | tile 28.1 ps at SS (sign-off); 131.8 ps over tiles, top and SRAM pins at SS | R14, R16 |
+| Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the routed netlists | R13, R16 |
+| MBIST on all 16 macros | pass through the TAP | passes on the routed netlists, and finds a fault put in one SRAM | R16 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | R12, R16 |
 | Coverage | 90% of lines and branches | 100% and 100% on top and tile | R12 |
 
@@ -88,7 +88,8 @@ are redone when the content of their inputs changes. `make test` took 13 minutes
 15-core build machine, beside a routing run on eight threads (commit a3b0aed). From a fresh clone,
 `make signoff` rebuilt the tile to GDS and views in 4 h 44 min on four
 threads, identical to the working build but for the GDS's date fields (R16);
-the top's part of that run has not finished yet.
+its top part was stopped after the top's clock tree, to leave memory to
+the working build.
 
 ## Layout of the repository
 
