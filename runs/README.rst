@@ -177,7 +177,7 @@ typical-only model or on estimated power are estimates.
      - 40,601 cells, 3,973 um2
      - r15_top_tree_grt.rst
    * - R16
-     - 87a45c0
+     - 52e3011, scripts 4e8f812
      - tile, top
      - tile views with parasitics; tile sign-off again (SIGNOFF PASS); top routed to GDS, whole sign-off run (fails), flat timing, skew, scan and MBIST run
      - flat -13.2
