@@ -256,10 +256,17 @@ The project's own checks on the routed databases gave these results.
 Top sign-off run and flat timing
 --------------------------------
 
-``make signoff-top`` ran on the renamed database with eight cores. The
-checks that finished are listed below, by how they ended. A check that
-failed only because its pending row had nothing left to fail under passed
-on its own, and its row was removed.
+``make signoff-top`` ran on the renamed database with eight cores, in
+48 minutes, most of it in the DRC deck. It ended::
+
+    SIGNOFF FAIL trg_top (not signed off): 14 passed; failed: equiv, rtl,
+    structure, crossings, routing, power, ir, drc, lvs, parasitics,
+    electrical, constrained, levels; open: gatesim, slack, clocks
+
+The run read the pending list of the previous landing. Ten of the failed
+checks failed only because their pending rows had nothing left to fail
+under, so they passed on their own, and those rows were removed. The
+checks are listed below by how they ended on their own.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +274,7 @@ on its own, and its row was removed.
    * - Result
      - Checks
    * - Pass
-     - lock, rebuilt, size, design, placement, grid, corners, bench, macros, exceptions, sdc, coverage, mutants, structure (184 listed latches), equiv, parasitics, lvs, power, routing, rtl, ir
+     - lock, rebuilt, size, design, placement, grid, corners, bench, macros, exceptions, sdc, coverage, goals, mutants, structure (184 listed latches), equiv, parasitics, lvs, power (79.6 mW, an estimate, since the SRAMs have a typical view only), routing, rtl, ir, drc (305 of the die's 1,521 windows, SRAMs taken as their LEF pins), levels
    * - Fail
      - gatesim, crossings, electrical, slack, clocks, constrained
 

@@ -17,7 +17,8 @@ registers in `doc/interface.rst`.
 SIGNOFF PASS in every mode and corner (R14, again in R16). The top is
 routed to GDS on the tile's views with parasitics (R16), and its whole
 sign-off run fails on gate-level simulation, crossings, slew, hold at FF,
-clock slew and four unconstrained scan inputs. Flat timing misses by
+clock slew and four unconstrained scan inputs, and passes every other
+check, DRC and LVS among them. Flat timing misses by
 13.2 ps of setup and 18.8 ps of hold, and the clock spreads 131.8 ps over
 tiles, top and SRAMs. The scan shift and MBIST run through the TAP passes
 on the routed netlists. Every open item stands in `signoff/pending`.
