@@ -19,13 +19,16 @@ routed to GDS on the tile's views with parasitics (R16), and its whole
 sign-off run fails on gate-level simulation, crossings, slew, hold at FF,
 clock slew and four unconstrained scan inputs, and passes every other
 check, DRC and LVS among them. Flat timing misses by
-13.2 ps of setup and 18.8 ps of hold, and the clock spreads 131.8 ps over
+13.2 ps of setup in the functional modes (131.5 ps at scan_out in
+scan_shift) and 18.8 ps of hold, and the clock spreads 131.8 ps over
 tiles, top and SRAMs. The scan shift and MBIST run through the TAP passes
 on the routed netlists. Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
-catches 29 of 30 mutants (R12), and no flow run has called for an RTL change.
+catches 29 of 30 mutants (R12, R16). No run has yet shown a need for an RTL
+change, but the gate-level failure of the synthesized top (R16) is not yet
+understood.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
