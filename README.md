@@ -88,8 +88,8 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | `make workload` | Writes the workload vectors in `tests/cases/workload` again |
 
 Build products go to `build/`, which may be a link to a cache folder. Stages
-are redone when the content of their inputs changes. `make test` took 13 minutes from a fresh clone with an empty `build/` on the
-15-core build machine, beside a routing run on eight threads (commit a3b0aed). From a fresh clone,
+are redone when the content of their inputs changes. `make test` took 16 minutes from a fresh clone with an empty `build/` and
+an empty `HOME` on the 15-core build machine (commit e2a292c). From a fresh clone,
 `make signoff` rebuilt the tile to GDS and views in 4 h 44 min on four
 threads, identical to the working build but for the GDS's date fields (R16);
 its top part was stopped after the top's clock tree, to leave memory to
