@@ -97,9 +97,10 @@ signoff-top:
 	$(SIGNOFF) run -j $(SIGNOFF_TOP_JOBS) signoff/trg_top.toml --out build/signoff/trg_top --record
 
 # Both levels from the RTL to GDS, both sign-off runs and the project's own
-# checks, with a summary in build/signoff_all/summary.txt
+# checks, with a summary in build/signoff_all/summary.txt.
+# SIGNOFF_FROM=STEP resumes a stopped run at that step.
 signoff:
-	scripts/signoff_all.sh
+	scripts/signoff_all.sh $(if $(SIGNOFF_FROM),--from $(SIGNOFF_FROM))
 
 # ============================================================================
 # Flat timing across the levels
@@ -123,7 +124,7 @@ flat:
 	    FLAT_TILE_V=$(SIGNOFF_TILE)/layout/final.v FLAT_TOP_V=$(SIGNOFF_TOP)/layout/final.v \
 	    FLAT_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$spef.spef FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
 	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/sta_$$mode.$$corner.log 2>&1 || status=1; \
-	    grep -h -E "^(mode|corner|setup_wns_ps|hold_wns_ps|FLAT)" $(FLAT_DIR)/$$mode.$$corner.rpt | paste -sd' ' || status=1; \
+	    grep -h -E "^(mode|corner|setup_wns_ps|hold_wns_ps|loaded|FLAT)" $(FLAT_DIR)/$$mode.$$corner.rpt | paste -sd' ' || status=1; \
 	  done; \
 	done; \
 	exit $$status

@@ -32,6 +32,9 @@ The TAP must be reset at power-up, by asserting ``tap_trst_n`` or by five
 rising edges of ``tap_tck`` with ``tap_tms`` high, before any other TAP
 operation. Its flops are not on a scan chain and have no other reset. Where
 the chip ties ``tap_trst_n`` high, the tester must apply the five clocks.
+``tap_trst_n`` acts on the TAP's flops asynchronously. It must be released
+with ``tap_tms`` high or ``tap_tck`` stopped, so that a ``tap_tck`` edge at
+the release leaves the controller in Test-Logic-Reset.
 
 In functional operation ``scan_mode`` and ``scan_en`` are held at 0.
 

@@ -75,8 +75,56 @@ report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $report
 report_parasitic_annotation >> $report
 
+# ============================================================================
+# Parasitic annotation
+# ============================================================================
+
+# A loaded driver without parasitics would be timed on wire-load guesses, so
+# any such driver fails the run. Drivers without a load have no net to
+# annotate and are only counted.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts stderr "flat_timing: report_parasitic_annotation gave no counts"
+  exit 1
+}
+
+set no_load 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S.*)$} $line -> name]} {
+    continue
+  }
+  set pin [sta::get_port_pin_error driver $name]
+  set loads 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    if {[[$connected next] is_load]} {
+      incr loads
+    }
+  }
+  $connected finish
+  if {$loads == 0} {
+    incr no_load
+  } else {
+    lappend loaded $name
+  }
+}
+
+set stream [open $report a]
+puts $stream "unannotated   $unannotated"
+puts $stream "partial       $partial"
+puts $stream "no_load       $no_load"
+puts $stream "loaded        [llength $loaded] [lrange $loaded 0 4]"
+close $stream
+
 # Setup matters at the slow corner and hold at both
 set failed 0
+if {[llength $loaded] > 0} {
+  set failed 1
+}
 if {$corner eq "slow" && $setup_wns < 0} {
   set failed 1
 }

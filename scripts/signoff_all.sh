@@ -9,8 +9,28 @@ cd "$(dirname "$0")/.."
 log_dir=build/signoff_all
 mkdir -p "$log_dir"
 summary=$log_dir/summary.txt
-: > "$summary"
 status=0
+
+# --from STEP resumes a run that stopped: earlier steps are listed as
+# skipped, and their logs from the earlier run stay in place
+from=""
+if [ $# -ge 2 ] && [ "$1" = "--from" ]; then
+  from=$2
+elif [ $# -ne 0 ]; then
+  echo "usage: $0 [--from STEP]" >&2
+  exit 2
+fi
+steps="tile-gds tile-signoff top-gds top-signoff flat skew vt-share floorplan scan-sim xcheck"
+if [ -n "$from" ] && ! [[ " $steps " == *" $from "* ]]; then
+  echo "signoff_all: no step $from (steps: $steps)" >&2
+  exit 2
+fi
+if [ -z "$from" ]; then
+  : > "$summary"
+else
+  echo "resumed from $from at commit $(git rev-parse --short HEAD)" >> "$summary"
+fi
+skipping=${from:+1}
 
 # Each step runs even when an earlier check failed, so that every result is
 # written. A step whose build fails leaves the later steps of its level to
@@ -18,6 +38,13 @@ status=0
 step() {
   local name=$1
   shift
+  if [ "$name" = "$from" ]; then
+    skipping=""
+  fi
+  if [ -n "$skipping" ]; then
+    printf "%-24s %-5s\n" "$name" "SKIP" | tee -a "$summary"
+    return
+  fi
   local start=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
     result=PASS

@@ -71,8 +71,26 @@ reason = "bank enables are held by the TAP while the request is high and taken a
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.mbist_ack", "u_mbist.busy"]
-reason = "MBIST acknowledge and busy, levels from the clk domain"
+from   = ["u_mbist.mbist_ack"]
+reason = "MBIST acknowledge, a level from the clk domain"
+
+# busy and bist_sel have the same next state, so synthesis keeps one
+# register for both under the name bist_sel. Case analysis holds it in func
+# and scan_shift, where no crossing is left to list.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.bist_sel"]
+to     = ["u_tap.u_sync_busy.meta"]
+modes  = ["scan_capture", "mbist"]
+reason = "MBIST busy, a level from the clk domain, kept in the register named bist_sel"
+
+# The 1149.1 TAP reset clears the TAP's registers directly, at both edges.
+# It is released with tap_tms high or tap_tck stopped, so a tck edge at the
+# release leaves the controller in Test-Logic-Reset.
+[[crossing]]
+scheme = "other"
+from   = ["tap_trst_n"]
+reason = "asynchronous TAP reset of IEEE 1149.1, released with tap_tms high or tap_tck stopped"
 
 [[crossing]]
 scheme = "qualified"
