@@ -98,9 +98,10 @@ signoff-top:
 
 # Both levels from the RTL to GDS, both sign-off runs and the project's own
 # checks, with a summary in build/signoff_all/summary.txt.
-# SIGNOFF_FROM=STEP resumes a stopped run at that step.
+# SIGNOFF_FROM=STEP resumes a stopped run at that step, and SIGNOFF_TO=STEP
+# stops after that step.
 signoff:
-	scripts/signoff_all.sh $(if $(SIGNOFF_FROM),--from $(SIGNOFF_FROM))
+	scripts/signoff_all.sh $(if $(SIGNOFF_FROM),--from $(SIGNOFF_FROM)) $(if $(SIGNOFF_TO),--to $(SIGNOFF_TO))
 
 # ============================================================================
 # Flat timing across the levels

@@ -11,26 +11,38 @@ mkdir -p "$log_dir"
 summary=$log_dir/summary.txt
 status=0
 
-# --from STEP resumes a run that stopped: earlier steps are listed as
-# skipped, and their logs from the earlier run stay in place
-from=""
-if [ $# -ge 2 ] && [ "$1" = "--from" ]; then
-  from=$2
-elif [ $# -ne 0 ]; then
-  echo "usage: $0 [--from STEP]" >&2
-  exit 2
-fi
+# --from STEP resumes a run that stopped, and --to STEP stops after a step.
+# Steps outside the range are listed as skipped, and their logs from an
+# earlier run stay in place.
 steps="tile-gds tile-signoff top-gds top-signoff flat skew vt-share floorplan scan-sim xcheck"
-if [ -n "$from" ] && ! [[ " $steps " == *" $from "* ]]; then
-  echo "signoff_all: no step $from (steps: $steps)" >&2
+from=""
+to=""
+while [ $# -ge 2 ]; do
+  case $1 in
+    --from) from=$2 ;;
+    --to)   to=$2 ;;
+    *)      break ;;
+  esac
+  shift 2
+done
+if [ $# -ne 0 ]; then
+  echo "usage: $0 [--from STEP] [--to STEP]" >&2
   exit 2
 fi
-if [ -z "$from" ]; then
-  : > "$summary"
+for name in $from $to; do
+  if ! [[ " $steps " == *" $name "* ]]; then
+    echo "signoff_all: no step $name (steps: $steps)" >&2
+    exit 2
+  fi
+done
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+if [ -z "$from" ] || [ "$from" = tile-gds ]; then
+  echo "run at commit $commit" > "$summary"
 else
-  echo "resumed from $from at commit $(git rev-parse --short HEAD)" >> "$summary"
+  echo "resumed from $from at commit $commit" >> "$summary"
 fi
 skipping=${from:+1}
+stopped=""
 
 # Each step runs even when an earlier check failed, so that every result is
 # written. A step whose build fails leaves the later steps of its level to
@@ -41,9 +53,12 @@ step() {
   if [ "$name" = "$from" ]; then
     skipping=""
   fi
-  if [ -n "$skipping" ]; then
+  if [ -n "$skipping" ] || [ -n "$stopped" ]; then
     printf "%-24s %-5s\n" "$name" "SKIP" | tee -a "$summary"
     return
+  fi
+  if [ "$name" = "$to" ]; then
+    stopped=1
   fi
   local start=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then

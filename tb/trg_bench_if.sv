@@ -167,6 +167,15 @@ interface trg_bench_if;
   int          wrong_count        = 0;
   longint      last_checked_edge  = 0;
 
+  // The design keeps its power-up state until rst_n has passed the reset
+  // synchronizer and the reset register, so the response port is judged
+  // only from the fourth rising edge with rst_n low.
+  int reset_edges = 0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0 && reset_edges < 4)
+      reset_edges <= reset_edges + 1;
+
   always @(negedge clk) begin
     bit next_ready;
 
@@ -180,6 +189,11 @@ interface trg_bench_if;
     if (cfg_rsp_ready !== next_ready)
       cfg_rsp_ready = next_ready;
 
+    if (reset_edges >= 4)
+      judge_response(next_ready);
+  end
+
+  task automatic judge_response(bit next_ready);
     if (stream_check && pending_valid && !hold_reported &&
         (cfg_rsp_valid !== 1'b1 || cfg_rsp_data !== pending_data)) begin
       hold_reported = 1;
@@ -215,7 +229,7 @@ interface trg_bench_if;
       pending_valid = (cfg_rsp_valid === 1'b1) && !next_ready;
     if (pending_valid && pending_data !== cfg_rsp_data)
       pending_data = cfg_rsp_data;
-  end
+  endtask
 
   // ==========================================================================
   // Queued probe stream

@@ -27,8 +27,9 @@ on the routed netlists. Every open item stands in `signoff/pending`.
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
 catches 29 of 30 mutants (R12, R16). No run has yet shown a need for an RTL
-change, but the gate-level failure of the synthesized top (R16) is not yet
-understood.
+change. The gate-level failure of R16 was the testbench's: its response
+monitor took words in the first clock cycles, before `rst_n` had passed the
+reset synchronizer, while the netlists start from random values (R17).
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
