@@ -36,7 +36,7 @@ the chip ties ``tap_trst_n`` high, the tester must apply the five clocks.
 with ``tap_tms`` high or ``tap_tck`` stopped, so that a ``tap_tck`` edge at
 the release leaves the controller in Test-Logic-Reset.
 
-In functional operation ``scan_mode`` and ``scan_en`` are held at 0.
+In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
 3 TAP and memory BIST
 =====================

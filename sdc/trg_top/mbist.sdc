@@ -8,16 +8,10 @@ set clk_period 1000
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_in is read only while scan_en is high, so it is held with it
+set_case_analysis 0 [get_ports scan_in*]
+
 # The MBIST select stays free, so that the paths from its register through
 # the SRAM muxes are timed at 1 GHz along with the functional ones
 
 source sdc/trg_top/clocks_ports.sdc
-
-# ============================================================================
-# Scan inputs, clk
-# ============================================================================
-
-# scan_in is read only while scan_en is high. Held here, it gets the
-# configuration inputs' budget.
-set_input_delay  {*}$outside -max 500 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
