@@ -86,7 +86,8 @@ step tile-signoff    make --no-print-directory signoff-tile
 # Top
 # ============================================================================
 
-step top-gds         make --no-print-directory top-final
+# The bump list from the floorplan is compared with the committed one
+step top-gds         make --no-print-directory top-final build/trg_top/bumps.toml
 step top-signoff     make --no-print-directory signoff-top
 
 # ============================================================================
