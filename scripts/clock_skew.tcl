@@ -132,45 +132,22 @@ if {[get_clocks -quiet clk] eq ""} {
 # Annotation
 # ============================================================================
 
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+source [file join [file dirname [info script]] annotation.tcl]
+set counts [unannotated_drivers]
+if {$counts eq ""} {
   stop "report_parasitic_annotation gave no counts"
 }
+lassign $counts unannotated partial dangling loose
 
-# Drivers are listed with one leading space, their unannotated loads with
-# two. A driver with no load (a dummy clock load's output, a spare port)
-# has no net to annotate and is left out of the count. A driver on the
-# clock network fails the run whatever the count, because it would shift
-# arrivals unseen.
+# A driver on the clock network fails the run whatever the count, because
+# it would shift arrivals unseen.
 set sources {}
 foreach source [get_property [get_clocks clk] sources] {
   lappend sources [get_full_name $source]
 }
-set dangling 0
-set loose {}
 set clock_drivers {}
-foreach line [split $annotation "\n"] {
-  if {![regexp {^ (\S.*)$} $line -> name]} {
-    continue
-  }
+foreach name $loose {
   set pin [sta::get_port_pin_error driver $name]
-  set loads 0
-  set connected [$pin connected_pin_iterator]
-  while {[$connected has_next]} {
-    if {[[$connected next] is_load]} {
-      incr loads
-    }
-  }
-  $connected finish
-  if {$loads == 0} {
-    incr dangling
-    continue
-  }
-  lappend loose $name
   if {$name in $sources || [get_property $pin clocks] ne ""} {
     lappend clock_drivers $name
   }

@@ -82,36 +82,13 @@ report_parasitic_annotation >> $report
 # A loaded driver without parasitics would be timed on wire-load guesses, so
 # any such driver fails the run. Drivers without a load have no net to
 # annotate and are only counted.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+source [file join [file dirname [info script]] annotation.tcl]
+set counts [unannotated_drivers]
+if {$counts eq ""} {
   puts stderr "flat_timing: report_parasitic_annotation gave no counts"
   exit 1
 }
-
-set no_load 0
-set loaded {}
-foreach line [split $annotation "\n"] {
-  if {![regexp {^ (\S.*)$} $line -> name]} {
-    continue
-  }
-  set pin [sta::get_port_pin_error driver $name]
-  set loads 0
-  set connected [$pin connected_pin_iterator]
-  while {[$connected has_next]} {
-    if {[[$connected next] is_load]} {
-      incr loads
-    }
-  }
-  $connected finish
-  if {$loads == 0} {
-    incr no_load
-  } else {
-    lappend loaded $name
-  }
-}
+lassign $counts unannotated partial no_load loaded
 
 set stream [open $report a]
 puts $stream "unannotated   $unannotated"
