@@ -187,3 +187,14 @@ typical-only model or on estimated power are estimates.
      - top: 0 router violations after 25 passes (3 h 14 min)
      - 40,300 cells; skew 131.8 ps; IR 0.86%
      - r16_tile_views_top_route.rst
+   * - R17
+     - 6bfa89e, 2578ece, cda9930
+     - tile, top
+     - gate-level start and crossings mended; make signoff carried through the top in a fresh clone (top routed again, whole sign-off runs of both levels, flat timing, skew, scan and MBIST run); timing ECO tried, not landed
+     - flat -52.9
+     - -236.3 (flat)
+     - -9.1 (top sign-off, FF)
+     - 0
+     - top: 0 router violations after 21 passes (3 h 12 min)
+     - 24,725 placed cells; skew 167.4 ps; IR 0.86%
+     - r17_gatesim_crossings_release.rst

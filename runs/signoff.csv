@@ -21,16 +21,16 @@ trg_top,bench_peak_end_ns,45641.5
 trg_top,bench_peak_start_ns,45394.5
 trg_top,bench_probe_bits_per_cycle,1024
 trg_top,bench_trigger_latency_cycles,8
-trg_top,cell_area_um2,3500.98
+trg_top,cell_area_um2,3493.72
 trg_top,core_area_um2,146478
 trg_top,die_area_um2,147306
 trg_top,excepted_endpoints,948
-trg_top,exceptions,15
-trg_top,hold_slack_ns,-0.024814
+trg_top,exceptions,18
+trg_top,hold_slack_ns,-0.00909
 trg_top,max_delays_ns,1
 trg_top,period_ns,1
-trg_top,power_mw,79.602
-trg_top,setup_slack_ns,-0.124534
+trg_top,power_mw,79.618
+trg_top,setup_slack_ns,-0.106774
 trg_top,synth_cells,21016
 trg_top,timed_endpoints,46724
-trg_top,wire_length_um,407742
+trg_top,wire_length_um,408741

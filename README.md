@@ -14,15 +14,18 @@ registers in `doc/interface.rst`.
 ![Routed tile](runs/trg_tile_routed.png)
 
 **Status: not signed off.** The tile `trg_tile` is routed and gives
-SIGNOFF PASS in every mode and corner (R14, again in R16). The top is
-routed to GDS on the tile's views with parasitics (R16), and its whole
-sign-off run fails on gate-level simulation, crossings, slew, hold at FF,
-clock slew and four unconstrained scan inputs, and passes every other
-check, DRC and LVS among them. Flat timing misses by
-13.2 ps of setup in the functional modes (131.5 ps at scan_out in
-scan_shift) and 18.8 ps of hold, and the clock spreads 131.8 ps over
-tiles, top and SRAMs. The scan shift and MBIST run through the TAP passes
-on the routed netlists. Every open item stands in `signoff/pending`.
+SIGNOFF PASS in every mode and corner (R14, again in R16 and R17). The top
+is routed to GDS on the tile's views with parasitics, and `make signoff`
+has carried both levels from a fresh clone through GDS, both sign-off runs
+and the project's checks (R17). The top's run passes 25 checks, among them
+gate-level simulation, crossings, DRC, LVS, IR and equivalence. It leaves
+open hold at FF (-9.1 ps on probe inputs into a tile), scan_out in
+scan_shift (-106.8 ps), clock slew at TT (90.7 ps against 60 ps) and slew
+(43 pins at SS, and four scan outputs without a port buffer). Flat timing
+misses setup by 52.9 ps (a configuration path into a tile) and hold by
+12.8 ps, and the clock spreads 167.4 ps over tiles, top and SRAMs. The
+scan shift and MBIST run through the TAP passes on the routed netlists.
+Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
@@ -42,21 +45,21 @@ figures. Each figure names the run that made it (records in `runs/`).
 | Probe bits per cycle | 1,024 | 1,024 (testbench workload) | R06 |
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile signed off: setup +91.3 ps, hold +2.4 ps (FF); top sign-off: setup met, hold -24.8 ps at FF (probe inputs into a tile), scan_out -124.5 ps in scan_shift | R14, R16 |
-| Flat timing, every mode | setup and hold met at SS and FF | setup -13.2 ps at SS (config path into a tile), -131.5 ps in scan_shift; hold -18.8 ps at FF | R16 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile signed off: setup +91.3 ps, hold +2.4 ps (FF); top sign-off: setup +24.5 ps in the functional modes, hold -9.1 ps at FF (probe inputs into a tile), scan_out -106.8 ps in scan_shift | R14, R17 |
+| Flat timing, every mode | setup and hold met at SS and FF | setup -52.9 ps at SS (config path into a tile), -125.3 ps in scan_shift; hold -12.8 ps at FF | R17 |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
 | Top size | about 12,000 cells | 19,581 logic cells placed (flow count) | R04 |
 | Tile utilization | 58% routed | 56.9% routed (85.86 um outline) | R11, R14 |
 | Tile aspect ratio | at most 1.5 | 1.0 (85.86 um square) | R11 |
 | Channels between tiles | at most 12 um | 8 um | R04 |
-| SLVT share | at most 35% per level | tile 8.0% of cells (4.6% of area), top 5.5% (4.1%), both routed | R16 |
-| Static IR drop, top share | 1.9% at peak | VDD 0.75%, VSS 0.86% (top sign-off, bump sources) | R16 |
+| SLVT share | at most 35% per level | tile 8.0% of cells (4.6% of area), top 5.6% (4.2%), both routed | R17 |
+| Static IR drop, top share | 1.9% at peak | VDD 0.75%, VSS 0.86% (top sign-off, bump sources) | R17 |
 | Static IR drop, tile share | 0.5% at peak | VDD 0.24%, VSS 0.18% (tile sign-off, fed over its top straps) | R14 |
-| Clock skew | at most 100 ps over tiles and top | tile 28.1 ps at SS (sign-off); 131.8 ps over tiles, top and SRAM pins at SS | R14, R16 |
-| Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the routed netlists | R13, R16 |
-| MBIST on all 16 macros | pass through the TAP | passes on the routed netlists, and finds a fault put in one SRAM | R16 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | R12, R16 |
+| Clock skew | at most 100 ps over tiles and top | tile 28.1 ps at SS (sign-off); 167.4 ps over tiles, top and SRAM pins at SS | R14, R17 |
+| Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the routed netlists | R13, R17 |
+| MBIST on all 16 macros | pass through the TAP | passes on the routed netlists, and finds a fault put in one SRAM | R17 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | R12, R17 |
 | Coverage | 90% of lines and branches | 100% and 100% on top and tile | R12 |
 
 The top's IR figure rests on the typical-only SRAM model and on estimated
@@ -72,7 +75,7 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make test` | The checks of every landing (CI): model self-test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only design,coverage` on the tile, the tile through placement with `signoff run --early` and the floorplan check, and the top's synthesis with `signoff run --early` |
-| `make signoff` | Both levels from RTL to GDS, `signoff run` on the tile and then the top, and the project's own checks below; summary in `build/signoff_all/summary.txt` |
+| `make signoff` | Both levels from RTL to GDS, `signoff run` on the tile and then the top, and the project's own checks below; summary in `build/signoff_all/summary.txt`. `SIGNOFF_FROM=STEP` and `SIGNOFF_TO=STEP` run part of it |
 | `make place` | Both levels from RTL through detailed placement, the top on the tile's early views |
 | `make tile-final tile-abstract` | The tile to GDS, and its LEF and Liberty views (slow, typical, fast, one session each) from the routed tile |
 | `make top-final` | The top to GDS on the tile's routed views |
@@ -89,12 +92,19 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | `make workload` | Writes the workload vectors in `tests/cases/workload` again |
 
 Build products go to `build/`, which may be a link to a cache folder. Stages
-are redone when the content of their inputs changes. `make test` took 16 minutes from a fresh clone with an empty `build/` and
-an empty `HOME` on the 15-core build machine (commit e2a292c). From a fresh clone,
-`make signoff` rebuilt the tile to GDS and views in 4 h 44 min on four
-threads, identical to the working build but for the GDS's date fields (R16);
-its top part was stopped after the top's clock tree, to leave memory to
-the working build.
+are redone when the content of their inputs changes. `make test` took 16
+minutes from a fresh clone with an empty `build/` and an empty `HOME` on the
+15-core build machine (commit 2578ece).
+
+`make signoff` was run in a fresh clone with an empty build folder. The tile
+went from RTL to GDS and views in 4 h 44 min on four threads, identical to
+the working build but for the GDS's date fields (R16). That run was stopped
+after the top's clock tree. In the same clone, the top was then routed with
+`make top-route` (3 h 12 min on eight threads, 30 GB at the peak), and the
+rest ran as `make signoff` with `SIGNOFF_TO` and `SIGNOFF_FROM`, which skip
+the steps after and before the one named (R17). The top's placement is not
+repeatable from run to run (R17), so its figures differ slightly from those
+of R16.
 
 ## Layout of the repository
 
