@@ -17,9 +17,9 @@ registers in `doc/interface.rst`.
 SIGNOFF PASS in every mode and corner (R14, again in R16 and R17). The top
 is routed to GDS on the tile's views with parasitics, and `make signoff`
 has carried both levels from a fresh clone through GDS, both sign-off runs
-and the project's checks (R17). The top's run passes 25 checks, among them
-gate-level simulation, crossings, DRC, LVS, IR and equivalence. It leaves
-open hold at FF (-9.1 ps on probe inputs into a tile), scan_out in
+and the project's checks (R17). The top's run ends SIGNOFF OPEN. It passes
+26 checks, among them gate-level simulation, crossings, DRC, LVS, IR and
+equivalence, and leaves open hold at FF (-9.1 ps on probe inputs into a tile), scan_out in
 scan_shift (-106.8 ps), clock slew at TT (90.7 ps against 60 ps) and slew
 (43 pins at SS, and four scan outputs without a port buffer). Flat timing
 misses setup by 52.9 ps (a configuration path into a tile) and hold by
