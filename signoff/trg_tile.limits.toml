@@ -25,3 +25,9 @@ name           = ["clk"]
 modes          = ["scan_shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline from the 58% utilization: about 4,090 um2 of routed cells and taps
+# need a 7,050 um2 core, and the 0.54 um pin ring brings the die to 7,240 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 7240

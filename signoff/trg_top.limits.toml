@@ -83,3 +83,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max    = 10
+
+# Outline: four tiles at 58% utilization and five 8 um channels on each side
+# of the bounding box
+[[goal]]
+figure = "die_area_um2"
+max    = 145000
