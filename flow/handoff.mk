@@ -78,8 +78,9 @@ HANDOFF_SLOW    = $(HANDOFF_TOP).lef $(HANDOFF_TOP)_slow.lib $(HANDOFF_TOP).v $(
 HANDOFF_LOWER   = $(if $(HANDOFF_TILE),$(HANDOFF_DIR)/$(HANDOFF_TILE).v $(HANDOFF_DIR)/$(HANDOFF_TILE).spef)
 HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
 HANDOFF_LIBERTY = $(HANDOFF_TOP)_slow.lib $(HANDOFF_TOP)_fast.lib $(HANDOFF_TOP)_typical.lib
+HANDOFF_CHAINS  = $(HANDOFF_TOP)_chains.txt $(if $(HANDOFF_TILE),$(HANDOFF_DIR)/$(HANDOFF_TILE)_chains.txt)
 HANDOFF_VIEWS   = $(HANDOFF_TOP).gds $(HANDOFF_SLOW) $(HANDOFF_TOP)_fast.lib $(HANDOFF_TOP)_typical.lib \
-                  $(HANDOFF_LOWER) $(HANDOFF_SDCS)
+                  $(HANDOFF_LOWER) $(HANDOFF_SDCS) $(HANDOFF_CHAINS)
 HANDOFF_SOURCES = $(HANDOFF_ODB) $(HANDOFF_GDS) $(if $(HANDOFF_TILE),$(HANDOFF_TILE_ODB) $(HANDOFF_TILE_GDS)) $(HANDOFF_MACRO_GDS) \
                   $(filter-out $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_%,$(HANDOFF_LIBS_all))
 
@@ -116,6 +117,9 @@ $(HANDOFF_WORK)/tile.hash: FORCE
 $(HANDOFF_WORK)/sdc.hash: FORCE
 	$(call handoff_hash,$(HANDOFF_MODES:%=$(HANDOFF_SDC_DIR)/%.sdc) $(HANDOFF_SDC_DIR)/clocks_ports.sdc \
 	  $(HANDOFF_SIGNOFF_SDC) flow/trg_top/handoff_sdc.tcl flow/trg_top/handoff_check.tcl flow/handoff.mk)
+
+$(HANDOFF_WORK)/chains.hash: FORCE
+	$(call handoff_hash,$(HANDOFF_ODB) $(if $(HANDOFF_TILE),$(HANDOFF_TILE_ODB)) scripts/chain_defs.tcl scripts/scan_walk.tcl flow/handoff.mk)
 
 .PHONY: FORCE
 FORCE:
@@ -182,6 +186,37 @@ $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_WORK)/sdc.hash $(HANDOFF_TOP).v $(HANDOFF_TO
 	  $(HANDOFF_STA) flow/trg_top/handoff_check.tcl > $(HANDOFF_WORK)/check_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/check_$*.log; rm -f $@; exit 1; }; \
 	echo "handoff: sdc $* took $$(($$(date +%s) - start)) s"
+
+# ============================================================================
+# Scan chain definitions
+# ============================================================================
+
+HANDOFF_CHANNELS      ?= 36
+HANDOFF_TILE_CHANNELS ?= 4
+
+.PHONY: handoff-chains
+handoff-chains: $(HANDOFF_CHAINS)
+
+# $(1) database, $(2) channel count, $(3) definitions of the blocks inside,
+# $(4) output, $(5) log name
+define handoff_chains
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: $(5)"
+	@CHAIN_ODB=$(1) CHAIN_CHANNELS=$(2) CHAIN_BLOCK_DEFS="$(3)" CHAIN_DEFS=$(4) \
+	  $(HANDOFF_OPENROAD) scripts/chain_defs.tcl > $(HANDOFF_WORK)/$(5).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/$(5).log; rm -f $(4); exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/$(5).log
+endef
+
+# The top's channels 0 to 31 run through the tiles, so the top's file is
+# written from the tile's.
+ifneq ($(HANDOFF_TILE),)
+$(HANDOFF_DIR)/$(HANDOFF_TILE)_chains.txt: $(HANDOFF_WORK)/chains.hash
+	$(call handoff_chains,$(HANDOFF_TILE_ODB),$(HANDOFF_TILE_CHANNELS),,$@,chains_tile)
+endif
+
+$(HANDOFF_TOP)_chains.txt: $(HANDOFF_WORK)/chains.hash $(if $(HANDOFF_TILE),$(HANDOFF_DIR)/$(HANDOFF_TILE)_chains.txt)
+	$(call handoff_chains,$(HANDOFF_ODB),$(HANDOFF_CHANNELS),$(filter %_chains.txt,$^),$@,chains_top)
 
 # ============================================================================
 # Manifest

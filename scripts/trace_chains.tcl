@@ -19,18 +19,7 @@ proc fail {text} {
 # Net walks through buffers and inverters
 # ============================================================================
 
-# Repair may buffer a scan net, so every walk passes buffers and inverters and
-# counts the inversions. Any other cell ends the walk.
-proc passes {inst} {
-    set name [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $name]} {
-        return 0
-    }
-    if {[regexp {^INV} $name]} {
-        return 1
-    }
-    return -1
-}
+source [file join [file dirname [info script]] scan_walk.tcl]
 
 proc forward {net} {
     set targets {}
@@ -67,27 +56,6 @@ proc forward {net} {
         }
     }
     return $targets
-}
-
-proc from_port {net port} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} {
-                return 1
-            }
-        }
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL" || [passes $driver] != 0} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
 }
 
 # ============================================================================
