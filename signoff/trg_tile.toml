@@ -30,17 +30,19 @@ sdc  = ["sdc/trg_tile/scan_capture.sdc"]
 # Port budgets of the tile
 # ============================================================================
 
-# The probe bus takes 450 ps at the top's pins and up to 250 ps of route to a tile.
+# The probe bus takes 450 ps at the top's pins and up to 250 ps of route to a
+# tile. The minimum budgets allow 30 ps between a tile's mean clock arrival
+# and the top's registers, and the configuration inputs come from registers.
 [[timing.port]]
 name     = ["probe_in*"]
 modes    = ["func", "scan_shift", "scan_capture"]
-input_ns = [0.0, 0.7]
+input_ns = [-0.03, 0.7]
 
 [[timing.port]]
 name      = ["rst", "cfg_*", "event_out*"]
 modes     = ["func", "scan_shift", "scan_capture"]
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns  = [0.01, 0.6]
+output_ns = [-0.03, 0.6]
 
 # Shift budgets follow the top's 2.0 ns, the route to the tile and the lockup latches.
 [[timing.port]]

@@ -15,6 +15,10 @@ TILE_RTL ?= rtl/trg_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) r
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/trg_tile/config.mk WORK_HOME=$(TILE_WORK) \
             VERILOG_FILES="$(TILE_RTL)"
 
+# Detailed routing runs on eight threads, and always on eight, since its
+# result depends on the thread count
+TILE_ORFS_WIDE = $(TILE_ORFS) NUM_CORES=8
+
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-abstract tile-abstract-early
 .PHONY: tile-report tile-stage-report tile-picture tile-clean
 
@@ -58,7 +62,7 @@ TILE_PLACE_INPUTS = $(TILE_STAMPS)/floorplan.hash \
 TILE_CTS_INPUTS = $(TILE_STAMPS)/place.hash \
                   flow/common/clock_wire.tcl flow/common/post_cts.tcl
 
-TILE_GRT_INPUTS = $(TILE_STAMPS)/cts.hash
+TILE_GRT_INPUTS = $(TILE_STAMPS)/cts.hash flow/common/route_layers.tcl
 
 TILE_ROUTE_INPUTS = $(TILE_STAMPS)/grt.hash
 
@@ -135,7 +139,8 @@ $(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/grt.hash $(TILE_STAMPS)/cts.done
 
 $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.hash $(TILE_STAMPS)/grt.done
 	rm -f $(TILE_RESULTS)/5_2_route.odb $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_RESULTS)/5_route.*
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_ORFS_WIDE) do-5_2_route
+	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.done

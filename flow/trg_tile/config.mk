@@ -18,16 +18,11 @@ export SDC_FILE = sdc/trg_tile/flow.sdc
 # Floorplan
 # ============================================================================
 
-# At MATCHERS = 10 synthesis gives 3,348 um2, and the swap of 5,360 flops to
-# SDFHx1 (0.073 um2 more each) brings the scan netlist to 3,739 um2. The first
-# outline (88.29 um core) read 52.6% after the tree and global route (runs
-# R10): the tree and repair added about 9%, not the 20% first allowed. With
-# that growth and a little hold repair after routing the tile holds about
-# 4,150 um2, for which a core of 84.78 um square (1,570 sites by 314 rows,
-# 7,188 um2) gives 57.7% (57.0% at 4,100 um2, 58.4% at 4,200). The 0.54 um
-# ring outside it holds the pins.
-export DIE_AREA  = 0    0    85.86 85.86
-export CORE_AREA = 0.54 0.54 85.32 85.32
+# The outline is derived in the specification (tile outline): a core of
+# 83.97 um square (1,555 sites by 311 rows, 7,051 um2) for about 4,090 um2
+# of routed cells and taps at 58%, and a 0.54 um pin ring outside it.
+export DIE_AREA  = 0    0    85.05 85.05
+export CORE_AREA = 0.54 0.54 84.51 84.51
 
 export FOOTPRINT_TCL      = flow/trg_tile/pins.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
@@ -40,6 +35,11 @@ export MAX_ROUTING_LAYER = M6
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+
+# Repair leaves room for the extracted wires, which sign-off reads 10 to
+# 50% slower than the placement estimate on long nets (R17)
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 
 # The chains are stitched after global placement, ahead of repair and
@@ -76,5 +76,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/common/post_cts.tcl
 export STAGE_SDC_FILE         = sdc/trg_tile/flow.sdc
 
-# Flat timing reads hold 4 to 6 ps worse inside the top than here.
-export HOLD_SLACK_MARGIN = 6
+# Flat timing reads hold 4 to 6 ps worse inside the top than here, and
+# sign-off's extracted wires took 4 ps more of the margin (R17).
+export HOLD_SLACK_MARGIN = 12
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = flow/common/route_layers.tcl

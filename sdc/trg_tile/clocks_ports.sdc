@@ -27,26 +27,35 @@ set_load 5 [all_outputs]
 # Port budgets against the mean register clock arrival
 # ============================================================================
 
+# The top clocks its registers and every tile within a plan of 80 ps, and a
+# tile's mean arrival may stand 30 ps before or after the top's registers.
+# The minimum budgets carry that allowance. Inputs from the top's registers
+# arrive no earlier than its clock-to-output time less the allowance, and
+# the probes, which come from the top's ports without a register, may arrive
+# the allowance before the tile's mean. Outputs hold for the allowance. The
+# maximum budgets hold the latest arrivals that the routed top gave at the
+# tile pins (496 ps on the configuration bus) with about 100 ps to spare.
+# The derivation is in the specification, section 10.3.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Probe bus, south edge
 set_input_delay  {*}$outside -max 700 [get_ports probe_in*]
-set_input_delay  {*}$outside -min 0   [get_ports probe_in*]
+set_input_delay  {*}$outside -min -30 [get_ports probe_in*]
 
 # Reset from the top's pipeline
 set_input_delay  {*}$outside -max 600 [get_ports rst]
-set_input_delay  {*}$outside -min 0   [get_ports rst]
+set_input_delay  {*}$outside -min 10  [get_ports rst]
 
 # Configuration bus
 set_input_delay  {*}$outside -max 600 [get_ports {cfg_wr cfg_rd cfg_addr* cfg_wdata*}]
-set_input_delay  {*}$outside -min 0   [get_ports {cfg_wr cfg_rd cfg_addr* cfg_wdata*}]
+set_input_delay  {*}$outside -min 10  [get_ports {cfg_wr cfg_rd cfg_addr* cfg_wdata*}]
 set_output_delay {*}$outside -max 600 [get_ports cfg_rdata*]
-set_output_delay {*}$outside -min 0   [get_ports cfg_rdata*]
+set_output_delay {*}$outside -min -30 [get_ports cfg_rdata*]
 
 # Events to the top
 set_output_delay {*}$outside -max 600 [get_ports event_out*]
-set_output_delay {*}$outside -min 0   [get_ports event_out*]
+set_output_delay {*}$outside -min -30 [get_ports event_out*]
 
 # ============================================================================
 # Scan ports, budgeted for shift at 5000 ps
