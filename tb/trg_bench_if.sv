@@ -91,16 +91,25 @@ interface trg_bench_if;
       end
     end
 
-  // first rise of cfg_req_ready after each rst_n release
+  // First rise of cfg_req_ready after each rst_n release. A short rst_n
+  // reaches the packet engine only after its release, so ready can still be
+  // high from before the reset, and only a rise after a low counts.
   bit     ready_seen       = 0;
+  bit     ready_low        = 0;
   longint ready_first_edge = 0;
 
   always @(negedge clk)
-    if (rst_n !== 1'b1)
+    if (rst_n !== 1'b1) begin
       ready_seen = 0;
-    else if (!ready_seen && cfg_req_ready === 1'b1) begin
-      ready_seen       = 1;
-      ready_first_edge = edge_count + 1;
+      ready_low  = (cfg_req_ready !== 1'b1);
+    end
+    else if (!ready_seen) begin
+      if (cfg_req_ready !== 1'b1)
+        ready_low = 1;
+      else if (ready_low) begin
+        ready_seen       = 1;
+        ready_first_edge = edge_count + 1;
+      end
     end
 
   always @(tap_tdo)

@@ -61,21 +61,7 @@ package trg_tests_pkg;
     function new(virtual trg_bench_if bus, cfg_agent cfg);
       this.bus = bus;
       this.cfg = cfg;
-      for (int t = 0; t < 8; t++) begin
-        for (int m = 0; m < MATCHERS; m++) begin
-          for (int i = 0; i < 128; i++)
-            codes[t][m][i] = 3'd0;
-          mask_stale[t][m] = 1;
-        end
-        for (int r = 0; r < 4; r++) begin
-          range_ctrl[t][r] = '0;
-          range_low[t][r]  = '0;
-          range_high[t][r] = '0;
-          pair_word[t][r]  = '0;
-        end
-        for (int e = 0; e < 16; e++)
-          event_sel[t][e] = '0;
-      end
+      clear_words();
       for (int b = 0; b < 16; b++)
         for (int a = 0; a < 256; a++)
           lut_known[b][a] = 0;
@@ -1045,6 +1031,129 @@ package trg_tests_pkg;
                      writes, decisions, response_min, response_max, edge_count - start));
     endtask
 
+    // ========================================================================
+    // Reset values
+    // ========================================================================
+
+    function logic [31:0] matcher_word(int t, int m, int word);
+      logic [31:0] value;
+
+      for (int b = 0; b < 32; b++)
+        value[b] = codes[t][m][32 * (word % 4) + b][word / 4];
+      return value;
+    endfunction
+
+    function logic [31:0] nonzero(logic [31:0] mask);
+      logic [31:0] value;
+
+      do
+        value = $urandom & mask;
+      while (value == '0);
+      return value;
+    endfunction
+
+    // Every tile word is given a value other than 0 before rst_n. The range
+    // and event words are read back here, so that a word which reads 0 after
+    // the reset cannot simply have missed its write.
+    task fill_words();
+      logic [31:0] value;
+
+      for (int t = 0; t < 8; t++) begin
+        for (int m = 0; m < MATCHERS; m++)
+          for (int word = 0; word < 12; word++)
+            if (matcher_word(t, m, word) == '0) begin
+              load_word(t, m, word, 32'h1);
+              queue_write(tile_address(t, 16 * m + word), 32'h1);
+            end
+
+        for (int r = 0; r < 4; r++) begin
+          range_ctrl[t][r] = 6'(nonzero(32'h3F));
+          range_low[t][r]  = nonzero('1);
+          range_high[t][r] = nonzero('1);
+          queue_write(tile_address(t, 8'hC0 + 4 * r), 32'(range_ctrl[t][r]));
+          queue_write(tile_address(t, 8'hC1 + 4 * r), range_low[t][r]);
+          queue_write(tile_address(t, 8'hC2 + 4 * r), range_high[t][r]);
+          queue_read(tile_address(t, 8'hC0 + 4 * r), 32'(range_ctrl[t][r]));
+          queue_read(tile_address(t, 8'hC1 + 4 * r), range_low[t][r]);
+          queue_read(tile_address(t, 8'hC2 + 4 * r), range_high[t][r]);
+        end
+
+        for (int p = 0; p < 4; p++) begin
+          pair_word[t][p] = 12'(nonzero(32'hFFF));
+          queue_write(tile_address(t, 8'hD0 + p), 32'(pair_word[t][p]));
+          queue_read(tile_address(t, 8'hD0 + p), 32'(pair_word[t][p]));
+        end
+
+        for (int k = 0; k < 4; k++) begin
+          value = nonzero(32'h1F1F_1F1F);
+          for (int j = 0; j < 4; j++)
+            event_sel[t][4 * k + j] = value[8 * j +: 5];
+          queue_write(tile_address(t, 8'hD8 + k), value);
+          queue_read(tile_address(t, 8'hD8 + k), value);
+        end
+      end
+      drain_queue("tile words before rst_n");
+    endtask
+
+    // model back to the reset values, LUT entries kept
+    function void clear_words();
+      for (int t = 0; t < 8; t++) begin
+        for (int m = 0; m < MATCHERS; m++)
+          for (int i = 0; i < 128; i++)
+            set_code(t, m, i, 3'd0);
+        for (int r = 0; r < 4; r++) begin
+          range_ctrl[t][r] = '0;
+          range_low[t][r]  = '0;
+          range_high[t][r] = '0;
+          pair_word[t][r]  = '0;
+        end
+        for (int e = 0; e < 16; e++)
+          event_sel[t][e] = '0;
+      end
+    endfunction
+
+    // Called once rst_n has been released. The range and event words must
+    // read 0. The matcher words are judged by their function, as every
+    // code must be the don't-care code again: the first word of the stream
+    // fails codes 2 to 5 against the idle port and the second fails code 1.
+    // The routing is written again, and the SRAMs keep the entries that
+    // route_matchers wrote.
+    task reset_values();
+      word_queue_t words;
+
+      clear_words();
+      for (int t = 0; t < 8; t++) begin
+        for (int r = 0; r < 4; r++)
+          for (int word = 0; word < 3; word++)
+            queue_read(tile_address(t, 8'hC0 + 4 * r + word), 32'h0);
+        for (int p = 0; p < 4; p++)
+          queue_read(tile_address(t, 8'hD0 + p), 32'h0);
+        for (int k = 0; k < 4; k++)
+          queue_read(tile_address(t, 8'hD8 + k), 32'h0);
+      end
+      drain_queue("tile words after rst_n");
+
+      for (int t = 0; t < 8; t++) begin
+        for (int e = 0; e < MATCHERS; e++)
+          event_sel[t][e] = 5'(2 + e);
+        for (int k = 0; k <= (MATCHERS - 1) / 4; k++)
+          queue_write(tile_address(t, 8'hD8 + k), event_word(t, k));
+      end
+      queue_write(leaf_address(0), 32'h0000_FFFF);
+      queue_write(leaf_address(1), 32'h0000_FFFF);
+      queue_write(node_address(1), 32'h0000_7FFF);
+      queue_write(ADDR_LUT_LOST, 32'h0);
+      drain_queue("routing after rst_n");
+
+      words.push_back('0);
+      words.push_back('1);
+      for (int n = 0; n < 4; n++)
+        words.push_back(random_word());
+      select_condition(1);
+      armed_stream(words, "matcher codes after rst_n");
+      select_condition(0);
+    endtask
+
   endclass
 
   class trg_tests;
@@ -1188,6 +1297,17 @@ package trg_tests_pkg;
     task wait_ready();
       int     cycles;
       longint first;
+
+      // ready still high from before a short rst_n
+      cycles = 0;
+      while (bus.cfg_req_ready === 1'b1 && !bus.ready_low) begin
+        @(negedge bus.clk);
+        cycles++;
+        if (cycles > 10) begin
+          fatal("cfg_req_ready still high 10 cycles after the rst_n release");
+          return;
+        end
+      end
 
       cycles = 0;
       while (bus.cfg_req_ready !== 1'b1) begin
@@ -2099,6 +2219,13 @@ package trg_tests_pkg;
       bus.tck_running = 0;
       sweep = new(bus, cfg);
       sweep.run_words();
+
+      // every tile word back to 0 after the shortest rst_n allowed
+      sweep.fill_words();
+      hold_reset(2);
+      wait_ready();
+      sweep.reset_values();
+      note($sformatf("tile words after rst_n checked by edge %0d", edge_count));
     endtask
 
     // TAP checks beside the tile sweep, which leaves the TAP alone
