@@ -320,11 +320,35 @@ Clock      Port           Period                          Clocks
                                                           registers
 =========  =============  ==============================  ==================================
 
-``clk`` enters at the notch corner. The top's own tree distributes it to the
-eight tile clock pins with equal arrival, and to the top's registers and SRAM
-clock pins with an arrival balanced to the tile pin plus the tile's own
-insertion delay, so the registers of both levels see one arrival. Scan shift
-uses the same pin at 200 MHz.
+``clk`` enters at the notch corner. The top's clock is built in four
+parts from that pin, so that the registers of both levels and the SRAMs see
+one arrival.
+
+==========================  ===========================================================
+Part                        Construction
+==========================  ===========================================================
+Register tree               The tree builder's tree for the top's registers and clock
+                            gates, behind a chain of delay buffers at the pin
+Tile branches               A root buffer at the pin, a buffer beside each tile's
+                            clock pin and repeaters between them
+SRAM branches               From the register tree's root, a branch buffer for each
+                            half-bank and a buffer beside each SRAM's clock pin
+Scan latch branches         From the register tree's root, a buffer for each group
+                            of output lockup latches along the south edge and for the
+                            input lockup latches of each tile
+==========================  ===========================================================
+
+The tile branches and the register tree's delay chain are first balanced on
+placement estimates after the tree is built, so that the tile registers
+(tile pin plus the tile's insertion delay) and the top's registers agree.
+Before the flow's global route and repair, the design is routed globally once
+and the clock is trimmed on those parasitics at SS: delay buffers go ahead of
+each tile branch, each SRAM half-bank and SRAM, each scan latch branch and each
+early leaf of the register tree until it is within half a buffer (12 ps) of
+the target, which is the later of the register mean and the latest tile. The
+plan is 80 ps of spread over the top's registers, the tile registers and the
+SRAM pins at SS and FF, against the limit of 100 ps, and every clock pin at
+or below 60 ps of slew at TT. Scan shift uses the same pin at 200 MHz.
 
 Every mode closes setup at SS (0.63 V, 100 C) and hold at SS and FF. The
 clock uncertainty is 30 ps for setup and 8 ps for hold.
@@ -376,7 +400,13 @@ and is closed in ``func``, ``scan_shift`` and ``scan_capture``.
 plain scan flops, so both its assertion and its release act on ``clk`` edges,
 because no ASAP7 scan flop has an asynchronous reset. A registered reset
 pipeline carries the synchronized reset to the ``rst`` input of each tile,
-which registers it again. Every flop on ``clk`` has a synchronous reset.
+which registers it again. The flops that hold state across operation (the
+configuration words, the sequencer, the counters and the control of
+``mbist_ctrl``) have a synchronous reset. The synchronizers, the read-word
+and event registers of ``lut_bank`` and the data path of ``mbist_ctrl`` have
+none, because they are loaded in every cycle or before they are used. The phase and the ``ACK``
+of ``mbist_ctrl`` are cleared by the TAP's reset, so ``clk`` must run while
+the TAP is reset at power-up.
 
 A reset-done signal, delayed by the deepest reset path including the tile's
 own register, holds ``cfg_req_ready`` and ``cfg_rsp_valid`` low until every
@@ -468,12 +498,18 @@ where the clock arrivals may differ by up to the skew target.
 Each ``scan_out`` port is gated by ``scan_en`` after its lockup latch, and
 each tile's ``scan_in`` ahead of its latch, so both are constant in every mode
 but ``scan_shift``, and the scan ports are timed in ``scan_shift`` only. The
-gates are in the RTL of ``trg_top``, and the latches are placed between them
-and the tiles when the top's chains are stitched. In shift a ``scan_out`` pin must settle 2.0 ns before the
-next edge, at 3.0 ns. Its latch opens at 2.5 ns and passes the bit about 80 ps
-later (DLLx1 at SS), which leaves about 0.4 ns, less the 30 ps uncertainty,
-for the gate and the route to the south edge. The longest such route, from
-the north edge of T3 at 390 um, is about 400 um.
+gates of channels 0 to 31 are in the RTL of ``trg_top``, and the latches are
+placed between them and the tiles when the top's chains are stitched. The RTL
+ties ``scan_out[32]`` to ``scan_out[35]`` to 0, and the stitch adds their
+gates and port buffers with the top's chains.
+
+In shift a ``scan_out`` pin must settle 2.0 ns before the next edge, at
+3.0 ns. Its latch opens at 2.5 ns and passes the bit about 80 ps later (DLLx1
+at SS), which leaves about 0.4 ns, less the 30 ps uncertainty and the late
+clock of the latch, for the gate and the port buffer. The output latch, its
+gate and the port buffer are therefore placed at the ``scan_out`` pin, and
+the long route, up to about 400 um from the north edge of T3, lies ahead of
+the latch, where the bit has half a shift cycle.
 
 7.3 Memory BIST
 ---------------
@@ -803,8 +839,8 @@ rising edge, the path from the falling edge to the pin has
 ---------
 
 The tile is closed alone against the budgets below, which are derived from
-the top's. Every minimum delay is 0. Flat timing across both levels, run by
-the project's own script, is the final check.
+the top's and from the clock plan (section 5.1). Flat timing across both
+levels, run by the project's own script, is the final check.
 
 .. list-table::
    :header-rows: 1
@@ -817,18 +853,18 @@ the project's own script, is the final check.
      - Derivation
    * - ``probe_in``
      - every mode
-     - 700 ps
+     - -30 to 700 ps
      -
      - 450 ps at the top pin plus 250 ps for the route
    * - ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, ``rst``
      - every mode
-     - 600 ps
+     - 10 to 600 ps
      -
      - Leaves 400 ps for the tile's input register
    * - ``event_out``, ``cfg_rdata``
      - every mode
      -
-     - 600 ps
+     - -30 to 600 ps
      - Route of up to 300 um to the top register
    * - ``scan_in``
      - ``scan_shift``
@@ -845,6 +881,23 @@ the project's own script, is the final check.
      -
      - 2.5 ns
      - Reaches the top's lockup latch before it opens at 2.5 ns
+
+The minimum delays follow from the clock plan. The top's registers and the
+registers of every tile see the clock within 80 ps, and a tile's mean arrival
+may stand up to 30 ps before or after the top's registers. A probe bit comes
+from a top port without a register, so it can reach the tile pin 30 ps before
+the tile's mean arrival, and the tile holds it for that. The configuration
+bus and ``rst`` come from the top's registers, whose clock-to-output time at
+FF (about 40 ps) covers the same 30 ps, so they arrive at least 10 ps after
+the mean. The outputs hold for 30 ps after the mean, so that a top register
+clocked 30 ps late still sees the old value.
+
+The earlier budgets had every minimum at 0. On the routed top of R17 the tile
+met them, but it had put a hold buffer behind ``cfg_wdata`` that the top then
+drove with 287 ps of slew, and a configuration path into T3 missed setup by
+52.9 ps in flat timing. The same routed top brought the configuration inputs
+to the tile pins from 18 ps (FF) to 496 ps (SS) after the tile's mean
+arrival, inside the new budgets.
 
 On ``probe_in`` the top spends 450 ps outside the pin, and the route from the
 top pin to the tile's south edge is given 250 ps. The tile sees 700 ps and

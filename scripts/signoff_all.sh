@@ -80,14 +80,25 @@ verdict() {
 # ============================================================================
 
 step tile-gds        make --no-print-directory tile-final tile-abstract
-step tile-signoff    make --no-print-directory signoff-tile
 
 # ============================================================================
 # Top
 # ============================================================================
 
-# The bump list from the floorplan is compared with the committed one
-step top-gds         make --no-print-directory top-final build/trg_top/bumps.toml
+# The tile's sign-off (four threads) runs beside the top's build (eight),
+# which needs only the tile's views and GDS. The top's sign-off reads the
+# tile's run, so it waits for both. A range that starts or stops between
+# the two runs them one after the other.
+# The bump list from the floorplan is compared with the committed one.
+if [ -z "$skipping" ] && [ -z "$stopped" ] && [ "$to" != tile-signoff ]; then
+  ( step tile-signoff make --no-print-directory signoff-tile; exit $status ) &
+  tile_signoff=$!
+  step top-gds       make --no-print-directory top-final build/trg_top/bumps.toml
+  wait $tile_signoff || status=1
+else
+  step tile-signoff  make --no-print-directory signoff-tile
+  step top-gds       make --no-print-directory top-final build/trg_top/bumps.toml
+fi
 step top-signoff     make --no-print-directory signoff-top
 
 # ============================================================================

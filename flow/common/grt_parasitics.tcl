@@ -13,6 +13,7 @@ read_sdc $::env(REPORT_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+source flow/common/route_layers.tcl
 global_route -congestion_iterations 30 -verbose
 
 estimate_parasitics -global_routing -spef_file $::env(REPORT_SPEF)

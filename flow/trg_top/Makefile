@@ -40,16 +40,23 @@ TOP_SYNTH_INPUTS  := $(TOP_VERILOG_FILES) sdc/trg_top/flow.sdc sdc/trg_top/clock
                      $(TOP_FLOW)/config.mk $(TOP_TILE_LEF) \
                      flow/common/settings.mk flow/common/orfs.mk
 TOP_GRID_INPUTS   := $(TOP_FLOW)/grid.py $(TOP_TILE_LEF)
+
+# The floorplan's setup repair and the buffering inside timing-driven global
+# placement read the tile's Liberty views, which the floorplan database does
+# not hold. Both stages hash the views, so that new views rebuild them.
 TOP_PLAN_INPUTS   := $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl \
-                     $(TOP_FLOW)/power_grid.tcl flow/common/scan_swap.tcl
+                     $(TOP_FLOW)/power_grid.tcl flow/common/scan_swap.tcl \
+                     $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 TOP_IR_INPUTS     := $(TOP_FLOW)/bumps.py $(TOP_FLOW)/ir_drop.tcl \
                      sdc/trg_top/func.sdc sdc/trg_top/clocks_ports.sdc
 TOP_PLACE_INPUTS  := $(TOP_FLOW)/config.mk flow/common/connect_supplies.tcl \
-                     $(TOP_FLOW)/scan_stitch.tcl $(TOP_TILE_CHAINS)
+                     $(TOP_FLOW)/scan_stitch.tcl $(TOP_TILE_CHAINS) \
+                     $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 TOP_CTS_INPUTS    := $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
-                     $(TOP_FLOW)/route.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
+                     $(TOP_FLOW)/route.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_sinks.tcl \
                      flow/common/clock_wire.tcl flow/common/post_cts.tcl \
                      sdc/trg_top/flow.sdc sdc/trg_top/clocks_ports.sdc
+TOP_GRT_INPUTS    := $(TOP_FLOW)/pre_grt.tcl $(TOP_FLOW)/clock_sinks.tcl flow/common/route_layers.tcl
 TOP_TILE_GDS      ?= build/trg_tile/orfs/results/asap7/trg_tile/base/6_final.gds
 TOP_FINAL_INPUTS  := $(TOP_FLOW)/layer_rc.tcl $(TOP_TILE_GDS)
 
@@ -80,7 +87,7 @@ define top_hash
 endef
 
 .PHONY: top-synth top-grid top-floorplan top-ir top-ir-placed top-place top-report top-picture top-picture-routed
-.PHONY: top-cts top-grt top-route top-final top-eco
+.PHONY: top-cts top-grt top-grt-report top-route top-final top-eco
 .PHONY: top-clean FORCE
 
 top-place:     $(TOP_STAMPS)/place.done
@@ -118,11 +125,16 @@ $(TOP_STAMPS)/place.hash: FORCE
 $(TOP_STAMPS)/cts.hash: FORCE
 	$(call top_hash,$(TOP_CTS_INPUTS))
 
+$(TOP_STAMPS)/grt.hash: FORCE
+	$(call top_hash,$(TOP_GRT_INPUTS))
+
 $(TOP_STAMPS)/final.hash: FORCE
 	$(call top_hash,$(TOP_FINAL_INPUTS))
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash FORCE
-	$(call top_hash,$(TOP_STAMPS)/final.hash $(TOP_FLOW)/eco.tcl)
+	$(call top_hash,$(TOP_STAMPS)/final.hash $(TOP_FLOW)/eco.tcl \
+	  $(TOP_RESULTS)/5_route.odb sdc/trg_top/flow.sdc sdc/trg_top/clocks_ports.sdc \
+	  flow/common/route_layers.tcl)
 
 # ============================================================================
 # Synthesis
@@ -189,7 +201,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.hash
 	$(TOP_ORFS_WIDE) do-cts
 	touch $@
 
-$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/grt.hash
 	$(TOP_ORFS_WIDE) do-grt
 	touch $@
 
@@ -205,11 +217,14 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_WIDE) ADDITIONAL_GDS=$(TOP_TILE_GDS) do-gds
 	touch $@
 
-# The ECO edits the filled database, and the final stage and GDS are written
-# again from it
+# The ECO reads the routed database, which it never writes, and writes the
+# filled one in its place (the stock filler step is a copy on this
+# platform). The final report and the GDS are then written again from it.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
 	$(TOP_ORFS_WIDE) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \
-	    ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb
+	    ECO_INPUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_INPUT_SDC=$(TOP_RESULTS)/5_route.sdc \
+	    ECO_OUTPUT_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
+	    ECO_SDC=sdc/trg_top/flow.sdc
 	$(TOP_ORFS_WIDE) do-6_report
 	$(TOP_ORFS_WIDE) ADDITIONAL_GDS=$(TOP_TILE_GDS) do-gds
 	touch $@
@@ -220,6 +235,23 @@ $(TOP_BUILD)/reports/placed_%.txt: $(TOP_STAMPS)/place.done sdc/trg_top/%.sdc sd
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/placed_report.tcl RUN_LOG_NAME_STEM=placed_$* \
 	  REPORT_ODB=$(TOP_RESULTS)/3_place.odb REPORT_MODE=$* \
 	  REPORT_SDC=sdc/trg_top/$*.sdc REPORT_FILE=$@
+
+# Timing, electrical misses and clock arrival by group at global route, one
+# session a mode and corner, to judge a change before detailed routing
+TOP_GRT_MODES ?= func scan_shift
+
+top-grt-report: $(TOP_STAMPS)/grt.done
+	@mkdir -p $(TOP_BUILD)/reports
+	for mode in $(TOP_GRT_MODES); do \
+	    for corner in slow fast; do \
+	        $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/grt_report.tcl RUN_LOG_NAME_STEM=grt_$${mode}_$$corner \
+	            REPORT_ODB=$(TOP_RESULTS)/5_1_grt.odb REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	            REPORT_SDC=sdc/trg_top/$$mode.sdc \
+	            REPORT_TILE_LIB=$$(if [ $$corner = slow ]; then echo $(TOP_TILE_SLOW_LIB); else echo $(TOP_TILE_FAST_LIB); fi) \
+	            REPORT_FILE=$(TOP_BUILD)/reports/grt_$${mode}_$$corner.txt || exit 1; \
+	        head -n 12 $(TOP_BUILD)/reports/grt_$${mode}_$$corner.txt; \
+	    done; \
+	done
 
 # The GUI draws the picture without a display
 $(TOP_BUILD)/placed.png: $(TOP_STAMPS)/place.done $(TOP_FLOW)/picture.tcl

@@ -63,6 +63,11 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = flow/common/connect_supplies.tcl
 
+# Sign-off's extracted wires read slew up to 47% over the placement
+# estimate on the long nets of the channels (R17), so repair leaves room
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # The top's own chains and the lockup latches of every tile channel are
 # stitched after global placement. The tile's chain report, beside its
 # views, bounds the top chains' length.

@@ -1,35 +1,267 @@
 # ============================================================================
-# eco.tcl  Instance renames on the routed top
+# eco.tcl  Timing and electrical repair on the routed top
 # ============================================================================
 
-# The clock hook named each delay buffer ahead of the register tree like the
-# net that it drives. Yosys and Verilator refuse a cell named like a net, so
-# the buffers are renamed. Nothing is placed or routed again.
-read_db $::env(ECO_ODB)
-set block [ord::get_db_block]
+# The repair keeps the flow's hold margin and a smaller slew reserve than
+# before routing, since its wires are final
+set hold_margin 15
+set slew_margin 10
+set cap_margin  10
 
-set renamed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^register_clock_delay_(\d+)$} $name -> index]} {
-        continue
-    }
-    if {[$block findNet $name] eq "NULL"} {
-        continue
-    }
-    set new_name "register_clock_delay_buffer_$index"
-    if {[$block findInst $new_name] ne "NULL"} {
-        utl::error FLW 973 "ECO rename $name: $new_name is taken"
-    }
-    $inst rename $new_name
-    incr renamed
+proc timed {name body} {
+    set start [clock milliseconds]
+    uplevel 1 $body
+    puts [format "ECO step %-20s %8.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
-utl::info FLW 974 "ECO renamed $renamed delay buffers"
 
+# ============================================================================
+# Design and extracted parasitics
+# ============================================================================
+
+set corners {slow fast}
+set libraries(slow) $::env(SLOW_LIB_FILES)
+set libraries(fast) $::env(FAST_LIB_FILES)
+
+timed read {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library $libraries($corner) {
+            read_liberty -corner $corner $library
+        }
+    }
+    read_db $::env(ECO_INPUT_ODB)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set stem  [file rootname $::env(ECO_OUTPUT_ODB)]
+
+# Yosys and Verilator refuse a cell named like a net
 foreach inst [$block getInsts] {
     if {[$block findNet [$inst getName]] ne "NULL"} {
-        utl::error FLW 975 "ECO: instance [$inst getName] is still named like a net"
+        utl::error FLW 975 "ECO: instance [$inst getName] is named like a net"
     }
 }
 
-write_db $::env(ECO_ODB)
+# The kit has one set of extraction rules, so both corners read one SPEF.
+# M8 and M9 get the rules' sheet values, as in the final report.
+proc extract {spef} {
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+timed extract_before {
+    extract $stem.before.spef
+}
+
+# The flow's constraints leave scan_en free, so that shift paths are
+# repaired with the rest
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_figures {label} {
+    puts "ECO $label setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+    puts "ECO $label hold  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    puts "ECO $label slew violations [sta::max_slew_violation_count]"
+    puts "ECO $label capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+report_figures before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Placement and pins of every net, to find the nets that the repair and the
+# legalization changed. The threshold flavors of a cell share one layout, so
+# a swap between them leaves the wires as they are.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}
+}
+
+proc net_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                              [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+timed remove_fillers {
+    remove_fillers
+}
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [footprint [$inst getMaster]]
+}
+set signatures [net_signatures $block]
+
+timed grt_start {
+    source $::env(FASTROUTE_TCL)
+    source flow/common/route_layers.tcl
+    global_route -start_incremental
+}
+
+# An edited net loses its extracted parasitics and is timed with estimated
+# wires until the next extraction.
+timed repair_design {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+timed repair_timing {
+    repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
+}
+
+report_figures repaired
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+# Unchanged cells are locked, so that only new and resized cells move
+set added   {}
+set resized 0
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        dict incr added [[$inst getMaster] getName]
+    } elseif {[dict get $before $name] ne [footprint [$inst getMaster]]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "ECO cells added $added, resized $resized"
+
+timed detailed_placement {
+    detailed_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+# Every other net keeps its wires and loses its guides, so that the router
+# takes it as fixed and routes the changed nets alone.
+set touched [dict create]
+dict for {name pins} [net_signatures $block] {
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name 1
+}
+puts "ECO nets to route [dict size $touched]"
+if {[dict size $touched] > 3000} {
+    utl::error FLW 995 "ECO would route [dict size $touched] nets, over 3000"
+}
+
+timed grt_end {
+    global_route -end_incremental
+}
+
+set guided 0
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} {
+        incr guided
+    } else {
+        $net clearGuides
+    }
+}
+puts "ECO nets with guides $guided"
+
+set violations 0
+if {[dict size $touched] > 0} {
+    # The router can stop on a pin without access point (DRT-1231) on a net
+    # that the repair left alone. That net loses its wires too and the route
+    # is run again.
+    set drc_report $stem.drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        timed detailed_route {
+            set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        }
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {![llength $pins] || $attempt == 3} {
+            utl::error FLW 990 "detailed_route failed: $message"
+        }
+        foreach {match pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+            if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getWire] eq "NULL"} {
+                utl::error FLW 991 "DRT-1231 on $pin, whose net has no wire to remove"
+            }
+            set net [$term getNet]
+            odb::dbWire_destroy [$net getWire]
+            puts "ECO wires removed from [$net getName] after DRT-1231"
+        }
+    }
+    set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+    if {![llength $counts]} {
+        utl::error FLW 994 "detailed_route reported no violation count"
+    }
+    set violations [lindex $counts end]
+}
+puts "ECO router violations $violations"
+
+utl::teeStringBegin
+check_antennas
+set antennas [utl::teeStringEnd]
+
+# ============================================================================
+# Fill, supplies and result
+# ============================================================================
+
+timed fill {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+}
+
+global_connect
+
+write_db $::env(ECO_OUTPUT_ODB)
+file copy -force $::env(ECO_INPUT_SDC) $::env(ECO_OUTPUT_SDC)
+
+# A database that the router left dirty is still written, for inspection
+if {$violations} {
+    utl::error FLW 992 "$violations router violations after the ECO"
+}
+if {![regexp {Found 0 net violations} $antennas]} {
+    utl::error FLW 993 "Antenna violations after the ECO"
+}
+
+timed extract_after {
+    extract $stem.after.spef
+}
+report_figures after

@@ -46,8 +46,10 @@ proc new_buffer {name x y} {
 proc new_clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
+    lappend ::balanced_nets $net
     return $net
 }
+set ::balanced_nets {}
 
 set tile_root [new_buffer tile_clock_root $port_x $port_y]
 [$tile_root findITerm A] connect $root_net
@@ -83,16 +85,7 @@ proc arrival {pin} {
     get_property $pin arrival_max_rise
 }
 
-# Insertion delay of the tile at the slow corner, from its view
-proc tile_insertion {} {
-    set view [open $::env(TOP_TILE_SLOW_LIB)]
-    set text [read $view]
-    close $view
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-        utl::error FLW 934 "No max_clock_tree_path in $::env(TOP_TILE_SLOW_LIB)"
-    }
-    return $delay
-}
+source flow/trg_top/clock_sinks.tcl
 
 proc mean_arrival {pins} {
     set sum 0.0
@@ -136,13 +129,7 @@ foreach tile $::tile_clock_pins leaf $tile_leaves {
 }
 
 set tile_pins     [lmap tile $::tile_clock_pins {get_pins [$tile getName]/clk}]
-set register_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {[regexp {^(SDFH|DFF|DLL)} [get_property $cell ref_name]] && ![string match u_tap.* [get_full_name $cell]]} {
-        lappend register_pins $pin
-    }
-}
+set register_pins [register_clock_pins]
 set insertion [tile_insertion]
 
 # ============================================================================
@@ -169,7 +156,7 @@ utl::info FLW 935 [format "Tile pins %.1f ps, tile insertion %.1f ps, registers 
 set added    0
 set previous $register_arrival
 while {$register_arrival < $target} {
-    set delay [odb::dbInst_create $block $::buffer_master "register_clock_delay_$added"]
+    set delay [odb::dbInst_create $block $::buffer_master "register_clock_delay_buffer_$added"]
     place_near $delay $port_x $port_y
     set net [odb::dbNet_create $block "register_clock_delay_$added"]
     $net setSigType CLOCK
@@ -204,72 +191,113 @@ if {$register_arrival > $target + 60} {
 # SRAM clock pins
 # ============================================================================
 
-# Whether a net is reached from the clk port through buffers and inverters
-# alone, so that no clock gate stands between them
-proc on_root_tree {net} {
-    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "clk"} {
-                return 1
-            }
-        }
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
+# The SRAMs get a tree of their own from the register tree's root, behind
+# the delay buffers, so that most of their path is shared with the
+# registers that feed and read them: a buffer for each half-bank, a repeater
+# half way to it, and a buffer beside each SRAM's clock pin. They arrive
+# early, and the trim after global routing delays each half and each SRAM
+# to the registers. Hung on the register leaves, the SRAMs had overloaded
+# them (82 to 85 ps of slew) and arrived up to 559 ps against a register
+# mean of 450 ps (R17).
+set sram_root [expr {$added > 0 ? [[[$block findInst register_clock_delay_buffer_0] findITerm Y] getNet] : $root_net}]
+set root_driver [net_driver $sram_root]
+lassign [centre [$root_driver getBBox]] root_x root_y
+
+# A branch from the register tree's root: a repeater half way and a buffer
+# at the given point, whose output net is returned
+proc branch {name x y} {
+    lassign $::branch_root net root_x root_y
+    set repeater [new_buffer ${name}_clock_repeater [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}]]
+    [$repeater findITerm A] connect $net
+    set repeated [new_clock_net ${name}_clk_repeated]
+    [$repeater findITerm Y] connect $repeated
+    set buffer [new_buffer ${name}_clock_buffer $x $y]
+    [$buffer findITerm A] connect $repeated
+    set branch_net [new_clock_net ${name}_clk]
+    [$buffer findITerm Y] connect $branch_net
+    return $branch_net
+}
+set ::branch_root [list $sram_root $root_x $root_y]
+
+# Two halves by position, split across the longer side of the SRAMs' box
+set points [lmap inst $::sram_clock_pins {centre [[$inst findITerm clk] getBBox]}]
+set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+set order [lsort -integer -index 1 [lmap inst $::sram_clock_pins point $points {list $inst [lindex $point $axis]}]]
+set count [llength $order]
+set halves [list [lmap entry [lrange $order 0 [expr {$count / 2 - 1}]] {lindex $entry 0}] \
+                 [lmap entry [lrange $order [expr {$count / 2}] end] {lindex $entry 0}]]
+
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
+foreach half $halves label {a b} {
+    set half_net [branch sram_half_$label {*}[centroid $half]]
+
+    foreach inst $half {
+        set pin [$inst findITerm clk]
+        lassign [centre [$pin getBBox]] x y
+        set box [$inst getBBox]
+        set side [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 2 * $dbu : [$box xMax] + $dbu}]
+        set buffer [odb::dbInst_create $block $leaf_master "[$inst getName]_clock_buffer"]
+        place_near $buffer $side $y
+        [$buffer findITerm A] connect $half_net
+        set net [new_clock_net "[$inst getName]_clk"]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
     }
-    return 0
+    lassign [centroid $half] half_x half_y
+    utl::info FLW 932 [format "SRAM half %s: %d SRAMs, branch buffer at (%.1f, %.1f) um" $label [llength $half] \
+        [expr {$half_x / double($dbu)}] [expr {$half_y / double($dbu)}]]
 }
 
-# A leaf is a net of the register tree, driven by a clock buffer, that
-# clocks registers and no clock gate
-set leaves {}
-foreach net [$block getNets] {
-    if {$net eq $tile_net} {
-        continue
-    }
-    set driver "NULL"
-    set registers 0
-    set others 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$master getName] eq "trg_tile" || [string match ICG* [$master getName]]} {
-            incr others
-        } elseif {[regexp {^(SDFH|DFF|DLL)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-            incr registers
-        }
-    }
-    if {$driver eq "NULL" || $others > 0 || $registers == 0} {
-        continue
-    }
-    if {![string match BUF* [[[$driver getInst] getMaster] getName]] || ![on_root_tree $net]} {
-        continue
-    }
-    lappend leaves [list $net {*}[centre [[$driver getInst] getBBox]]]
-}
-if {[llength $leaves] == 0} {
-    utl::error FLW 931 "No register tree leaves found"
-}
+# ============================================================================
+# Lockup latches at the scan outputs
+# ============================================================================
 
-foreach inst $::sram_clock_pins {
-    set pin [$inst findITerm clk]
-    lassign [centre [$pin getBBox]] x y
-    set best ""
-    set best_distance -1
-    foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
+# The output latches stand at the scan_out pins along the south edge, and
+# the input latches at the tiles' scan_in pins, at the far ends of the
+# register tree, where their leaves came up to 120 ps after the register
+# mean (global route). They get branches of their own from the register
+# tree's root, the output latches in groups of up to eight along the edge
+# and the input latches by tile, which the trim after global routing
+# delays to the registers.
+set port_latches {}
+set tile_latches [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^scan_lockup_(out_\d+|\d+_out)$} $name]} {
+        lappend port_latches [list $inst [lindex [centre [$inst getBBox]] 0]]
+    } elseif {[regexp {^scan_lockup_in_(\d+)$} $name -> channel]} {
+        dict lappend tile_latches [expr {$channel / 4}] [list $inst 0]
     }
-    $pin connect $best
-    utl::info FLW 932 [format "%s clk on %s, driver %.1f um away" [$inst getName] [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
 }
+set port_latches [lsort -integer -index 1 $port_latches]
+set groups [expr {([llength $port_latches] + 7) / 8}]
+set branches {}
+for {set group 0} {$group < $groups} {incr group} {
+    lappend branches [lrange $port_latches [expr {$group * [llength $port_latches] / $groups}] \
+                          [expr {($group + 1) * [llength $port_latches] / $groups - 1}]]
+}
+dict for {tile members} $tile_latches {
+    lappend branches $members
+}
+set group -1
+foreach members $branches {
+    incr group
+    set group_net [branch scan_latch_$group {*}[centroid [lmap member $members {lindex $member 0}]]]
+    foreach member $members {
+        set clock [[lindex $member 0] findITerm CLK]
+        $clock disconnect
+        $clock connect $group_net
+    }
+}
+utl::info FLW 946 "[llength $port_latches] scan output and [llength [concat {*}[dict values $tile_latches]]] scan input latches on [llength $branches] branches of their own"
+
+# The later repair must not put repeaters into the tile and SRAM branches
+# after they were balanced
+foreach net $::balanced_nets {
+    $net setDoNotTouch 1
+}
+utl::info FLW 933 "[llength $::balanced_nets] tile and SRAM clock nets kept from repair"
 
 source flow/common/post_cts.tcl

@@ -29,7 +29,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export STAGE_SDC_FILE         = sdc/trg_top/flow.sdc
 
-export HOLD_SLACK_MARGIN = 6
+# Sign-off read hold at FF 15 ps worse than the flow's last repair, on probe
+# inputs into tiles whose clock pins moved with the extracted wires (R17)
+export HOLD_SLACK_MARGIN = 15
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 
 # ============================================================================
 # Final report

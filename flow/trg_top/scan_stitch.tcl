@@ -236,6 +236,7 @@ if {$flop_count < $chain_count} {
 }
 
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$vt]
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_$vt]
 set gate_master  [$db findMaster AND2x2_ASAP7_75t_$vt]
 if {$latch_master eq "NULL" || $gate_master eq "NULL"} {
     utl::error FLW 953 "DLLx1_ASAP7_75t_$vt or AND2x2_ASAP7_75t_$vt is not loaded"
@@ -510,6 +511,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
         $scan_in connect $previous
     }
 
+    set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
     set count    0
     set last     [expr {[llength $order] - 1}]
     set position -1
@@ -531,8 +533,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         set name  [expr {$position < $last ? "scan_lockup_${chain}_$count" : "scan_lockup_${chain}_out"}]
         set latch [odb::dbInst_create $block $latch_master $name]
-        set box   [$flop getBBox]
-        place_beside $latch [$box xMax] [$box yMin] $core
+        if {$position < $last} {
+            set box [$flop getBBox]
+            place_beside $latch [$box xMax] [$box yMin] $core
+        } else {
+            place_beside $latch {*}[pin_centre $scan_out_port] $core
+        }
         [$latch findITerm D]   connect $previous
         [$latch findITerm CLK] connect $clock
         set previous [odb::dbNet_create $block "${name}_q"]
@@ -542,13 +548,18 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     lappend chain_latches $count
 
-    # Output gate with scan_en
+    # Output gate with scan_en and the port buffer, which the flow gave the
+    # other outputs before these cells existed
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-    set box  [$latch getBBox]
-    place_beside $gate [$box xMax] [$box yMin] $core
+    place_beside $gate {*}[pin_centre $scan_out_port] $core
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+    [$gate findITerm Y] connect $net
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    place_beside $buffer {*}[pin_centre $scan_out_port] $core
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect [$scan_out_port getNet]
 }
 
 # ============================================================================
@@ -603,14 +614,31 @@ foreach tile $tiles {
         [$latch_in findITerm Q] connect $net
         $pin_in connect $net
 
+        # The output latch goes in at the gate's data input, so that the
+        # route from the tile, with the buffers that placement put on it,
+        # stays ahead of the latch
+        set gate [gate_to $net_out "scan_out\[$channel\]"]
+        if {$gate eq "NULL"} {
+            utl::error FLW 955 "$name scan_out\[$tile_chain\] reaches no scan_en gate"
+        }
+        set gate_input "NULL"
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![from_port [$iterm getNet] scan_en]} {
+                set gate_input $iterm
+            }
+        }
         set latch_out [odb::dbInst_create $block $latch_master "scan_lockup_out_$channel"]
-        place_beside $latch_out {*}[beside_pin $pin_out $latch_out $offset] $core
-        $pin_out disconnect
-        set net [odb::dbNet_create $block "scan_lockup_out_${channel}_d"]
-        $pin_out connect $net
-        [$latch_out findITerm D]   connect $net
+        place_beside $latch_out {*}[pin_centre [$block findBTerm "scan_out\[$channel\]"]] $core
+        if {$gate_input eq "NULL"} {
+            utl::error FLW 955 "[$gate getName] has no data input for scan_out\[$channel\]"
+        }
+        set net_gate [$gate_input getNet]
+        $gate_input disconnect
+        [$latch_out findITerm D]   connect $net_gate
         [$latch_out findITerm CLK] connect $root_clock
-        [$latch_out findITerm Q]   connect $net_out
+        set net [odb::dbNet_create $block "scan_lockup_out_${channel}_q"]
+        [$latch_out findITerm Q]   connect $net
+        $gate_input connect $net
 
         lappend channels [list $channel $name $tile_chain $latch_in $latch_out]
     }
@@ -633,6 +661,30 @@ place_beside $enable_buffer $x $y $core
 set gate_enable [odb::dbNet_create $block scan_out_enable]
 [$enable_buffer findITerm Y] connect $gate_enable
 
+# The output latch, its gate and the port buffer stand at the port. The
+# latch passes the bit on the falling edge with half a shift cycle of the
+# output budget left, and a latch beside the tile (about 100 um away, R17)
+# spent it on its own wire.
+proc place_at_port {gate} {
+    set net [[$gate findITerm Y] getNet]
+    set cells [list $gate]
+    for {set depth 0} {$depth < 8 && [llength [$net getBTerms]] == 0} {incr depth} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} {
+            utl::error FLW 959 "[$gate getName] does not reach a port through buffers"
+        }
+        lappend cells [lindex $loads 0]
+        set net [[[lindex $loads 0] findITerm Y] getNet]
+    }
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq "" || ![string match scan_out* [$port getName]]} {
+        utl::error FLW 959 "[$gate getName] does not reach a scan_out port"
+    }
+    foreach cell $cells {
+        place_beside $cell {*}[pin_centre $port] [[ord::get_db_block] getCoreArea]
+    }
+}
+
 set out_gates {}
 for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
     lappend out_gates [$block findInst "scan_out_gate_$chain"]
@@ -645,6 +697,7 @@ foreach gate $out_gates {
     if {$gate eq "NULL"} {
         utl::error FLW 959 "A scan_out gate is missing"
     }
+    place_at_port $gate
     set moved 0
     foreach iterm [$gate getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_port [$iterm getNet] scan_en]} {
@@ -729,7 +782,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     if {$end eq "NULL" || $end ne [$block findInst "scan_out_gate_$chain"] || $clock ne ""} {
         lappend problems "chain $chain does not end in a latch and scan_out_gate_$chain"
-    } elseif {[[$end findITerm Y] getNet] ne [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    } elseif {![to_port [[$end findITerm Y] getNet] "scan_out\[$chain\]"]
               || ![from_port [[$end findITerm B] getNet] scan_en]} {
         lappend problems "scan_out_gate_$chain is not gated by scan_en onto scan_out\[$chain\]"
     }
@@ -834,7 +887,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 puts $report ""
-puts $report "# Tile channels, each between a lockup latch at the tile's scan_in and one at its scan_out"
+puts $report "# Tile channels, each between a lockup latch at the tile's scan_in and one at the scan_out port"
 puts $report [format "# %-5s %-6s %-8s %-5s %s" channel length tile chain "input_latch output_latch"]
 foreach entry $channels {
     lassign $entry channel name tile_chain latch_in latch_out
