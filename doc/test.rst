@@ -214,9 +214,10 @@ table.
 3.2 Lockup latches
 ------------------
 
-Every lockup latch is a ``DLLx1``, which is transparent while its clock is
-low, so a bit launched at a rising edge passes it at the falling edge. The
-184 latches stand at the positions below.
+Every lockup latch is a ``DLL`` cell (``DLLx1`` as stitched, which repair
+may size up), transparent while its clock is low, so a bit launched at a
+rising edge passes it at the falling edge. The 184 latches stand at the
+positions below.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +231,7 @@ low, so a bit launched at a rising edge passes it at the falling edge. The
      - ``scan_lockup_in_<c>``
      - 0 to 31
      - 32
-   * - Between the tile's ``scan_out[j]`` and the ``scan_en`` gate of ``scan_out``
+   * - At the ``scan_out`` pin, between the route from the tile's ``scan_out[j]`` and the ``scan_en`` gate
      - ``scan_lockup_out_<c>``
      - 0 to 31
      - 32
@@ -238,12 +239,13 @@ low, so a bit launched at a rising edge passes it at the falling edge. The
      - ``scan_lockup_<c>_<n>``
      - 32 to 35
      - 116
-   * - After the last flop of a top chain, ahead of the ``scan_en`` gate of ``scan_out``
+   * - At the ``scan_out`` pin, after the last flop of a top chain and ahead of the ``scan_en`` gate
      - ``scan_lockup_<c>_out``
      - 32 to 35
      - 4
 
-The latches of the tile channels are clocked by ungated ``clk``. A top
+The latches of the tile channels and the last latch of each top chain are
+clocked by ungated ``clk``, from clock branches of their own. A top
 chain keeps the flops of one clock net (the root or one clock gate)
 together, and each of its latches takes the clock net of the flop before
 it. Channels 34 and 35 hold 42 and 74 latches of the third kind, and

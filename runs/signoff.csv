@@ -4,18 +4,18 @@ trg_tile,bench_peak_end_ns,45641.5
 trg_tile,bench_peak_start_ns,45394.5
 trg_tile,bench_probe_bits_per_cycle,1024
 trg_tile,bench_trigger_latency_cycles,8
-trg_tile,cell_area_um2,4054.92
-trg_tile,core_area_um2,7187.65
-trg_tile,die_area_um2,7371.94
+trg_tile,cell_area_um2,4252.72
+trg_tile,core_area_um2,7050.96
+trg_tile,die_area_um2,7233.5
 trg_tile,excepted_endpoints,16
 trg_tile,exceptions,9
-trg_tile,hold_slack_ns,0.002396
+trg_tile,hold_slack_ns,0.004876
 trg_tile,period_ns,1
-trg_tile,power_mw,3.36794
-trg_tile,setup_slack_ns,0.091296
+trg_tile,power_mw,3.41201
+trg_tile,setup_slack_ns,0.006986
 trg_tile,synth_cells,23195
 trg_tile,timed_endpoints,38220
-trg_tile,wire_length_um,195191
+trg_tile,wire_length_um,198807
 trg_top,bench_decisions_per_cycle,1
 trg_top,bench_peak_end_ns,45641.5
 trg_top,bench_peak_start_ns,45394.5

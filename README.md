@@ -13,23 +13,28 @@ registers in `doc/interface.rst`.
 
 ![Routed tile](runs/trg_tile_routed.png)
 
-**Status: not signed off.** The tile `trg_tile` is routed and gives
-SIGNOFF PASS in every mode and corner (R14, again in R16 and R17). The top
-is routed to GDS on the tile's views with parasitics, and `make signoff`
-has carried both levels from a fresh clone through GDS, both sign-off runs
-and the project's checks (R17). The top's run ends SIGNOFF OPEN. It passes
-26 checks, among them gate-level simulation, crossings, DRC, LVS, IR and
-equivalence, and leaves open hold at FF (-9.1 ps on probe inputs into a tile), scan_out in
-scan_shift (-106.8 ps), clock slew at TT (90.7 ps against 60 ps) and slew
-(43 pins at SS, and four scan outputs without a port buffer). Flat timing
-misses setup by 52.9 ps (a configuration path into a tile) and hold by
-12.8 ps, and the clock spreads 167.4 ps over tiles, top and SRAMs. The
-scan shift and MBIST run through the TAP passes on the routed netlists.
-Every open item stands in `signoff/pending`.
+**Status: not signed off.** The tile `trg_tile` was rebuilt at the locked
+outline of 85.05 um square (7,233.5 um2) with minimum port budgets derived
+from the top (R18). Its sign-off run passed every check but goals, which
+failed only because the goal, now met, was still listed as pending; the row
+is removed. The rebuilt tile reads 60.8% routed, over the floorplan check's
+band of 56% to 60%, so a tile with a smaller hold margin is being built.
+The top's last sign-off (R17, on the previous tile) ends SIGNOFF OPEN with
+hold at FF (-9.1 ps), scan_out (-106.8 ps), clock slew at TT (90.7 ps) and
+43 slew pins open, flat timing misses setup by 52.9 ps and hold by 12.8 ps,
+and the clock spreads 167.4 ps over tiles, top and SRAMs. The top was built
+again on the new tile with a trimmed clock and the scan output latches at
+the pins. At global route (R18) its clock spreads 127.0 ps at SS and 72.4 ps
+at FF, functional setup is -0.8 ps and scan_en into a tile misses by
+114.8 ps in scan_shift; it is being routed, and the fixes for the last two
+are in the flow. Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
-catches 29 of 30 mutants (R12, R16). No run has yet shown a need for an RTL
+catches 29 of 30 mutants on the top and 30 of 30 on the tile, where a new
+test catches the last survivor; the two survivors left are shown not to be
+visible at the ports in functional operation (R12, R16, R18). No run has yet
+shown a need for an RTL
 change. The gate-level failure of R16 was the testbench's: its response
 monitor took words in the first clock cycles, before `rst_n` had passed the
 reset synchronizer, while the netlists start from random values (R17).
@@ -45,21 +50,22 @@ figures. Each figure names the run that made it (records in `runs/`).
 | Probe bits per cycle | 1,024 | 1,024 (testbench workload) | R06 |
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile signed off: setup +91.3 ps, hold +2.4 ps (FF); top sign-off: setup +24.5 ps in the functional modes, hold -9.1 ps at FF (probe inputs into a tile), scan_out -106.8 ps in scan_shift | R14, R17 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile sign-off at 85.05 um: setup +7.0 ps, hold +4.9 ps (FF); top sign-off on the previous tile: setup +24.5 ps in the functional modes, hold -9.1 ps at FF (probe inputs into a tile), scan_out -106.8 ps in scan_shift | R18, R17 |
 | Flat timing, every mode | setup and hold met at SS and FF | setup -52.9 ps at SS (config path into a tile), -125.3 ps in scan_shift; hold -12.8 ps at FF | R17 |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
 | Top size | about 12,000 cells | 19,581 logic cells placed (flow count) | R04 |
-| Tile utilization | 58% routed | 56.9% routed (85.86 um outline) | R11, R14 |
-| Tile aspect ratio | at most 1.5 | 1.0 (85.86 um square) | R11 |
+| Tile utilization | 58% routed | 60.8% routed (85.05 um outline, 3,964 hold buffers) | R18 |
+| Tile aspect ratio | at most 1.5 | 1.0 (85.05 um square) | R18 |
+| Die area (locked goals) | tile at most 7,240 um2, top at most 145,000 um2 | tile 7,233.5 um2 (sign-off); top box 380.43 by 380.70 um, 144,829.7 um2 (placed, not yet through sign-off) | R18 |
 | Channels between tiles | at most 12 um | 8 um | R04 |
 | SLVT share | at most 35% per level | tile 8.0% of cells (4.6% of area), top 5.6% (4.2%), both routed | R17 |
 | Static IR drop, top share | 1.9% at peak | VDD 0.75%, VSS 0.86% (top sign-off, bump sources) | R17 |
-| Static IR drop, tile share | 0.5% at peak | VDD 0.24%, VSS 0.18% (tile sign-off, fed over its top straps) | R14 |
-| Clock skew | at most 100 ps over tiles and top | tile 28.1 ps at SS (sign-off); 167.4 ps over tiles, top and SRAM pins at SS | R14, R17 |
+| Static IR drop, tile share | 0.5% at peak | 0.19% (tile sign-off, fed over its top straps) | R18 |
+| Clock skew | at most 100 ps over tiles and top | tile 30.4 ps at SS (sign-off); 167.4 ps over tiles, top and SRAM pins at SS on the routed top; 127.0 ps at SS and 72.4 ps at FF at global route on the new tile | R18, R17 |
 | Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the routed netlists | R13, R17 |
 | MBIST on all 16 macros | pass through the TAP | passes on the routed netlists, and finds a fault put in one SRAM | R17 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | R12, R17 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 30 of 30 and 19 of 20 | R18 |
 | Coverage | 90% of lines and branches | 100% and 100% on top and tile | R12 |
 
 The top's IR figure rests on the typical-only SRAM model and on estimated
@@ -102,9 +108,12 @@ the working build but for the GDS's date fields (R16). That run was stopped
 after the top's clock tree. In the same clone, the top was then routed with
 `make top-route` (3 h 12 min on eight threads, 30 GB at the peak), and the
 rest ran as `make signoff` with `SIGNOFF_TO` and `SIGNOFF_FROM`, which skip
-the steps after and before the one named (R17). The top's placement is not
-repeatable from run to run (R17), so its figures differ slightly from those
-of R16.
+the steps after and before the one named (R17). Detailed routing, the
+tile's longest stage, now runs on eight threads and took the tile from RTL
+to views in 2 h 31 min, with other runs beside it (R18). `make signoff` runs the tile's sign-off beside
+the top's build. The top's placement repeats exactly from one floorplan
+database. R17's two placements differed because the tile's views had
+changed without a rebuild, which the placement stamp now catches (R18).
 
 ## Layout of the repository
 
