@@ -150,14 +150,57 @@ After the flow's own global route and repair the figures were:
      - 127.0 ps
      - 72.4 ps
 
-Two causes remain. The registers of ``u_lut_bank`` beside the SRAMs sit on
-leaves up to 66 ps after the register mean, and the trim only adds delay.
-T6 and T7 came out 40 ps before the other tiles, although the trim had put
-them within 12 ps: the repair after global routing resized or removed
-repeaters on their branch. The branches are now kept from repair (nets and
-buffers) and the trim clears that mark only for its own edits. A first try
-that moved late leaves one level up the tree made the spread worse (its
-upper nets slowed every branch they fed) and was dropped.
+Three causes were found. The SRAM and scan latch branches hung on the
+output of the register tree's first buffer, so their 15 long wires slowed
+the whole register tree: the register mean came 95 ps after the estimate at
+the tree, and the registers of ``u_lut_bank`` beside the SRAMs sat on leaves
+up to 66 ps after the mean, which the trim cannot speed. T6 and T7 came out
+40 ps before the other tiles, although the trim had put them within 12 ps:
+the repair after global routing changed repeaters on their branch. Two
+attempts that moved late leaves (one level up the tree, or onto branches of
+their own from the root) loaded the root in the same way, raised the mean by
+30 to 60 ps and the latest leaf to 712 ps, and were dropped.
+
+The branches now hang on a buffer of their own beside the register tree's
+first buffer, and every net and buffer of the tile, SRAM and latch branches
+is kept from repair (the trim clears the mark only for its own edits). A
+second top build on the new tile, with these changes and the ``scan_en``
+budget below, gave at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - First build
+     - Second build
+   * - Top registers and latches, SS
+     - 581.6 to 675.0 ps
+     - 501.2 to 587.5 ps
+   * - SRAM pins, SS
+     - 593.5 to 614.8 ps
+     - 507.9 to 526.5 ps
+   * - Tile registers (pin plus insertion), SS
+     - 548.0 to 599.6 ps
+     - 507.2 to 523.9 ps
+   * - Spread, SS and FF
+     - 127.0 and 72.4 ps
+     - 86.3 and 62.6 ps
+   * - Setup at SS, func
+     - -0.8 ps
+     - -10.2 ps (``cfg_req_valid`` to ``u_trg_cfg.cfg_rsp_data[20]``)
+   * - Setup at SS, scan_shift
+     - -114.8 ps (``scan_en`` into T3)
+     - met
+   * - Hold at FF
+     - +11.7 ps
+     - +13.8 ps
+   * - Slew misses at SS
+     - 1
+     - 0
+
+The spread counts each tile at its mean register arrival, so the tile's own
+30 ps spread comes on top of it at the tile's registers. The second build is
+being routed.
 
 Scan ports
 ----------
@@ -212,9 +255,12 @@ a build error.
 Not run or not done
 -------------------
 
-- The top's routing on the new tile had started when this record was
-  written; its sign-off, flat timing and skew are not in this run.
-- The fixes for the tile branches, the ``u_lut_bank`` leaves and
-  ``scan_en`` were judged only as far as stated above.
+- The first top build was routed for 50 minutes (first pass 11,206
+  violations in 30 min 21 s, against 12,051 in 24 min 25 s in R17, with other
+  runs beside it) and stopped in favour of the second. The second build's
+  routing had started when this record was written, so the top's sign-off,
+  flat timing and skew on extracted wires are not in this run.
+- The setup miss of -10.2 ps at global route on the second build was left to
+  routing and the ECO stage.
 - The tile with the 8 ps margin was not through when this record was
   written.

@@ -76,9 +76,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/common/post_cts.tcl
 export STAGE_SDC_FILE         = sdc/trg_tile/flow.sdc
 
-# Flat timing reads hold 4 to 6 ps worse inside the top than here, and
-# sign-off's extracted wires took 4 ps more of the margin (R17).
-export HOLD_SLACK_MARGIN = 12
+# Flat timing reads hold 4 to 6 ps worse inside the top than here. A margin
+# of 12 ps put 3,157 buffers on the shift paths alone and took the routed
+# tile to 60.8% (R18), so the ports carry their own allowance in the minimum
+# budgets and the margin here is 8 ps.
+export HOLD_SLACK_MARGIN = 8
 
 # ============================================================================
 # Global route

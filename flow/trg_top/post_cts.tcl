@@ -199,9 +199,18 @@ if {$register_arrival > $target + 60} {
 # to the registers. Hung on the register leaves, the SRAMs had overloaded
 # them (82 to 85 ps of slew) and arrived up to 559 ps against a register
 # mean of 450 ps (R17).
-set sram_root [expr {$added > 0 ? [[[$block findInst register_clock_delay_buffer_0] findITerm Y] getNet] : $root_net}]
-set root_driver [net_driver $sram_root]
-lassign [centre [$root_driver getBBox]] root_x root_y
+# The branches hang on a buffer of their own beside the register tree's
+# first buffer and fed like it, so that their long wires do not load the
+# register tree's root
+set root_input [expr {$added > 0 ? [[$block findInst register_clock_delay_buffer_0] findITerm A] : ""}]
+if {$root_input eq ""} {
+    utl::error FLW 931 "The register tree has no delay buffer at its root"
+}
+lassign [centre [[$root_input getInst] getBBox]] root_x root_y
+set branch_root [new_buffer clock_branch_root $root_x $root_y]
+[$branch_root findITerm A] connect [$root_input getNet]
+set sram_root [new_clock_net clock_branch_root_clk]
+[$branch_root findITerm Y] connect $sram_root
 
 # A branch from the register tree's root: a repeater half way and a buffer
 # at the given point, whose output net is returned
@@ -293,11 +302,31 @@ foreach members $branches {
 }
 utl::info FLW 946 "[llength $port_latches] scan output and [llength [concat {*}[dict values $tile_latches]]] scan input latches on [llength $branches] branches of their own"
 
-# The later repair must not put repeaters into the tile and SRAM branches
-# after they were balanced
-foreach net $::balanced_nets {
+# The later repair must not resize, add or remove buffers in the tile, SRAM
+# and latch branches after they were balanced. On the first run it took out
+# repeaters on the way to T6 and T7, which then came 40 ps early (R18).
+set kept_nets  0
+set kept_cells 0
+set pending [concat [list $tile_net] $::balanced_nets]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[$net isDoNotTouch]} {
+        continue
+    }
     $net setDoNotTouch 1
+    incr kept_nets
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
+        $driver setDoNotTouch 1
+        incr kept_cells
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
 }
-utl::info FLW 933 "[llength $::balanced_nets] tile and SRAM clock nets kept from repair"
+utl::info FLW 933 "$kept_nets tile, SRAM and latch clock nets and $kept_cells buffers kept from repair"
 
 source flow/common/post_cts.tcl

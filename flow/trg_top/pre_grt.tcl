@@ -37,7 +37,10 @@ proc delay_ahead {iterm name} {
     set block [ord::get_db_block]
     set net   [$iterm getNet]
     set kept  [$net isDoNotTouch]
+    set load  [$iterm getInst]
+    set fixed [$load isDoNotTouch]
     $net setDoNotTouch 0
+    $load setDoNotTouch 0
     set inst  [odb::dbInst_create $block $::delay_master $name]
     lassign [centre [[$iterm getInst] getBBox]] x y
     $inst setLocation $x $y
@@ -50,6 +53,8 @@ proc delay_ahead {iterm name} {
     $iterm connect $delayed
     $net setDoNotTouch $kept
     $delayed setDoNotTouch $kept
+    $load setDoNotTouch $fixed
+    $inst setDoNotTouch $kept
 }
 
 # ============================================================================

@@ -13,6 +13,15 @@ source sdc/trg_top/clocks_ports.sdc
 # Test ports, clk
 # ============================================================================
 
-# Scan setup is timed at 5 ns in scan_shift; here only hold is checked
-set_input_delay  {*}$outside -min 0 [get_ports {scan_mode scan_en scan_in*}]
+# Scan inputs carry their shift budget of 2.0 ns. They change only in
+# shift, whose period is five functional periods, so their setup is taken
+# over five cycles and their hold stays on the launching edge. Without the
+# budget, repair left scan_en as a chain of 16 buffers, 2.1 ns long, into
+# the tiles (R18).
+set_input_delay  {*}$outside -max 2000 [get_ports {scan_mode scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_mode scan_en scan_in*}]
+set_multicycle_path 5 -setup -from [get_ports {scan_mode scan_en scan_in*}]
+set_multicycle_path 4 -hold  -from [get_ports {scan_mode scan_en scan_in*}]
+
+# scan_out is timed in scan_shift; here only hold is checked
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
