@@ -202,10 +202,10 @@ typical-only model or on estimated power are estimates.
      - fb1cfbb, 13dad94
      - tile, top
      - tile at 85.05 um with derived minimum budgets, routed on eight threads (2 h 03 min) and signed off (every check but the pending goals row passes); top with trimmed clock and scan output latches at the pins, to global route and routing
-     - tile +7.0; top -0.8 (global route)
-     - 0; -0.8
-     - tile +4.9 (FF); top +11.7 (global route, FF)
+     - tile +7.0; top -10.2 (global route)
+     - 0; -103.3
+     - tile +4.9 (FF); top +13.8 (global route, FF)
      - 0
      - tile: 0 router violations after 9 passes
-     - tile 4,252.7 um2, 60.8%; top clock spread 127.0 ps (SS) at global route
+     - tile 4,252.7 um2, 60.8%; top clock spread 86.3 ps (SS) at global route
      - r18_outline_clock_scan.rst

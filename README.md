@@ -23,11 +23,12 @@ The top's last sign-off (R17, on the previous tile) ends SIGNOFF OPEN with
 hold at FF (-9.1 ps), scan_out (-106.8 ps), clock slew at TT (90.7 ps) and
 43 slew pins open, flat timing misses setup by 52.9 ps and hold by 12.8 ps,
 and the clock spreads 167.4 ps over tiles, top and SRAMs. The top was built
-again on the new tile with a trimmed clock and the scan output latches at
-the pins. At global route (R18) its clock spreads 127.0 ps at SS and 72.4 ps
-at FF, functional setup is -0.8 ps and scan_en into a tile misses by
-114.8 ps in scan_shift; it is being routed, and the fixes for the last two
-are in the flow. Every open item stands in `signoff/pending`.
+again on the new tile with a clock built in parts and trimmed on
+global-route parasitics, and with the scan output latches at the pins. At
+global route (R18) its clock spreads 86.3 ps at SS and 62.6 ps at FF over
+the top's registers, the SRAM pins and the tiles' mean register arrival,
+scan_shift meets and functional setup reads -10.2 ps; it is being routed.
+Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
@@ -62,7 +63,7 @@ figures. Each figure names the run that made it (records in `runs/`).
 | SLVT share | at most 35% per level | tile 8.0% of cells (4.6% of area), top 5.6% (4.2%), both routed | R17 |
 | Static IR drop, top share | 1.9% at peak | VDD 0.75%, VSS 0.86% (top sign-off, bump sources) | R17 |
 | Static IR drop, tile share | 0.5% at peak | 0.19% (tile sign-off, fed over its top straps) | R18 |
-| Clock skew | at most 100 ps over tiles and top | tile 30.4 ps at SS (sign-off); 167.4 ps over tiles, top and SRAM pins at SS on the routed top; 127.0 ps at SS and 72.4 ps at FF at global route on the new tile | R18, R17 |
+| Clock skew | at most 100 ps over tiles and top | tile 30.4 ps at SS (sign-off); 167.4 ps over tiles, top and SRAM pins at SS on the routed top; 86.3 ps at SS and 62.6 ps at FF at global route on the new tile, tiles at their mean | R18, R17 |
 | Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the routed netlists | R13, R17 |
 | MBIST on all 16 macros | pass through the TAP | passes on the routed netlists, and finds a fault put in one SRAM | R17 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 30 of 30 and 19 of 20 | R18 |
