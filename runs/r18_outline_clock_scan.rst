@@ -232,8 +232,16 @@ wires (120,000 in R17), but the first pass still walked every routing clip:
 10% in 3 min 49 s on four threads at 14.5 GB, with no violation. An ECO
 therefore costs about one first pass (about 20 minutes on eight threads).
 The ECO stage (``flow/trg_top/eco.tcl``) repairs slew, capacitance, setup and
-hold on extracted wires and routes only the nets whose pins changed. It has
-not yet run on a routed top.
+hold on extracted wires and routes only the nets whose pins changed.
+
+Its steps up to routing were run on R16's routed top with the flow's
+constraints. It stopped first on R16's own database, whose delay buffers are
+named like their nets (``FLW-0975``), as it should. On the renamed database
+it read setup +3.2 ps, hold -23.2 ps and 56 slew misses on extracted wires,
+and after 33 s of repair hold +15.0 ps and 12 slew misses, with 1,754
+buffers added and 26 cells resized. That touched 3,380 nets, over the stage's
+ceiling of 3,000, so it stopped there (``FLW-0995``). The routing part has
+run only in the probe above.
 
 Tests
 -----
@@ -251,6 +259,9 @@ adds one read after reset that loads 0 into ``cfg_rdata``, already 0. make
 test now also runs the bench from a random start (seed 5, 11 runs, about
 90 s), which failed on a copy whose status counter had lost its reset and on
 a build error.
+
+make test passed from a fresh clone of 628c9ef with an empty ``HOME`` in
+23 minutes, with two routing runs beside it.
 
 Not run or not done
 -------------------
