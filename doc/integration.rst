@@ -10,8 +10,8 @@ carries four of them. It is delivered as the hardened top level ``trg_top``,
 which contains eight instances of the hardened tile ``trg_tile`` and 16 SRAMs,
 in ASAP7 at 1.0 GHz. Its outline is an L around the trace-capture partition,
 which sits in the notch at the northeast corner. The L lies in a box of
-383.67 x 383.94 um, with the notch corner at (191.81, 191.97) from the
-southwest corner, and holds the eight 85.86 um tiles in a 4 x 4 slot grid
+380.43 x 380.70 um, with the notch corner at (190.19, 190.35) from the
+southwest corner, and holds the eight 85.05 um tiles in a 4 x 4 slot grid
 (Cassino-TRG specification, section 8.1). The four arrays are copies of one
 database.
 
@@ -86,7 +86,7 @@ Ports                                                Position
 
 The configuration streams and the trigger output thus face the trace-capture
 partition across the notch. Signals use M1 to M7, and M8 and M9 carry power
-only. The block has 48 bumps on M9, 24 VDD and 24 VSS in a checkerboard, at
+only. The block has 40 bumps on M9, 20 VDD and 20 VSS in a checkerboard, at
 a 50 um pitch over the whole outline, tiles included. The grid starts 25 um
 from the outline's southwest corner, with a VDD bump at (25, 25), and each
 pad is 16 um square. The chip's bump map must place its pads on that grid

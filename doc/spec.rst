@@ -542,30 +542,31 @@ between slots and a strip of channel width along every outline edge.
 
 The slot pitch is the tile's width (section 8.2) plus an 8 um channel,
 rounded up to whole sites (0.054 um) across and whole rows (0.27 um) up, so
-that every slot and the top's own rows line up. For the 85.86 um tile this
+that every slot and the top's own rows line up. For the 85.05 um tile this
 gives the figures below.
 
 ::
 
-    pitch across = ceil((85.86 + 8) / 0.054) x 0.054 = 1,739 sites = 93.906 um
-    pitch up     = ceil((85.86 + 8) / 0.27)  x 0.27  =   348 rows  = 93.960 um
+    pitch across = ceil((85.05 + 8) / 0.054) x 0.054 = 1,724 sites = 93.096 um
+    pitch up     = ceil((85.05 + 8) / 0.27)  x 0.27  =   345 rows  = 93.150 um
 
 The channels are therefore 8.046 um wide across and 8.100 um up. Each side is
-four tiles and five channels, 4 x 85.86 + 5 x 8.046 = 383.67 um across and
-4 x 85.86 + 5 x 8.100 = 383.94 um up. The plan's first estimate, with a tile
-of 84 um, was 4 x 84 + 5 x 8 = 376 um.
+four tiles and five channels, 4 x 85.05 + 5 x 8.046 = 380.43 um across and
+4 x 85.05 + 5 x 8.100 = 380.70 um up, a box of 144,830 um², inside the
+specification's 145,000 um². The plan's first estimate, with a tile of
+84 um, was 4 x 84 + 5 x 8 = 376 um.
 
 The notch corner lies at the middle of the box, snapped to sites and rows, at
-(191.81, 191.97). Its west edge thus runs along the middle of the channel
+(190.19, 190.35). Its west edge thus runs along the middle of the channel
 between columns 1 and 2, and its south edge along the middle of the channel
 between rows 1 and 2, so the slots beside the notch keep half a channel
-(about 4 um). The notch is 191.86 x 191.97 um, so the L covers
-383.67 x 383.94 - 191.86 x 191.97 = 110,474 um², of which the eight tiles
-take 8 x 85.86² = 58,976 um².
+(about 4 um). The notch is 190.24 x 190.35 um, so the L covers
+380.43 x 380.70 - 190.24 x 190.35 = 108,617 um², of which the eight tiles
+take 8 x 85.05² = 57,868 um².
 
-The top's logic and SRAMs use little of the remaining 51,499 um². The placed
+The top's logic and SRAMs use little of the remaining 50,749 um². The placed
 top's cells took 3,198 um² (R04) and the 16 SRAMs of 8.36 x 42 um take
-5,618 um², together 17% of it. The top's size is set by the tile grid, and
+5,618 um², together 17% of it (R04, on the 85.86 um grid). The top's size is set by the tile grid, and
 the free area holds the repeaters of the long routes.
 
 8.2 Tile outline
@@ -593,23 +594,29 @@ T = 37 um² gave 4,524 um² and a core of 88.29 um square. That tile came to
 52.6% after the clock tree and global route (R10), 4,100 um², so the tree and
 repair added g = 9%, less than half of the allowance.
 
-The core was therefore recomputed with g = 9% and a little hold repair after
-routing, for about 4,150 um² of cells, which needs 4,150 / 0.58 = 7,155 um².
-The core is 84.78 um square (1,570 sites by 314 rows, 7,188 um²), and a ring
-of 0.54 um outside it holds the pins, so the die is 85.86 um square. The
-figures for this core are listed below.
+The core was then recomputed with g = 9% and a little hold repair after
+routing, for about 4,150 um² of cells, and set at 84.78 um square. That tile
+read 56.9% routed (R14), about 4,090 um² of cells and taps, which at 58%
+needs 4,090 / 0.58 = 7,052 um² of core. The core is therefore 83.97 um square
+(1,555 sites by 311 rows, 7,051 um²), and a ring of 0.54 um outside it holds
+the pins, so the die is 85.05 um square, 7,233.5 um² against the
+specification's 7,240 um². The figures for this core are listed below.
 
-===========  =====================  ===========
-Growth g     Routed cell area, um²  Utilization
-===========  =====================  ===========
-7%           4,038                  56.2%
-9%           4,113                  57.2%
-11%          4,187                  58.3%
-===========  =====================  ===========
+=====================  ===========
+Routed cell area, um²  Utilization
+=====================  ===========
+3,950                  56.0%
+4,090                  58.0%
+4,231                  60.0%
+=====================  ===========
+
+The first routed tile at this outline read 4,253 um², 60.8% (R18). Its hold
+margin of 12 ps had put 3,157 buffers on the shift paths, and the margin is
+now 8 ps, with the ports' allowance in their minimum budgets (section 10.3).
 
 A square is chosen because the slot grid is the same in both directions, so
 the aspect ratio stays at 1.0 against the limit of 1.5. One row of the
-84.78 um core moves the figure by about 0.2 points.
+83.97 um core moves the figure by about 0.2 points.
 
 8.3 Tile positions
 ------------------
@@ -668,8 +675,10 @@ stand alternately at the south and north side of the row.
 
 Each SRAM is counted at 2.0 mW at peak, so a half draws 16 mW, and it must be
 spread to 1.5 W/mm² at most. That needs 16 mW / 1.5 W/mm² = 10,667 um² per
-half, which in a band one tile high is 10,667 / 85.86 = 124.2 um long. The
-densities of the possible arrangements are listed below.
+half, which in a band one tile high is 10,667 / 85.05 = 125.4 um long. The
+densities of the possible arrangements were derived on the first grid, with
+the 85.86 um tile, and are listed below. The 85.05 um tile changes them by
+about 1%.
 
 =================================================  ===========  =========
 Arrangement                                        Area, um²    W/mm²
@@ -721,8 +730,8 @@ Ports                                             Count  Edge                Pos
 ``scan_out``
 ================================================  =====  ==================  ================================
 
-The densest run is below T6, where 256 probe pins share 85.86 um, one every
-0.34 um on average. The tile has its 128 probe pins on its south edge and its
+The densest run is below T6, where 256 probe pins share 85.05 um, one every
+0.33 um on average. The tile has its 128 probe pins on its south edge and its
 other 102 pins on its north edge.
 
 9 Power
@@ -758,15 +767,17 @@ rails, and to the M1 and M2 rails of the top's own rows.
 Bumps sit at a 50 um pitch on M9 over the whole outline, tiles included, with
 VDD and VSS in a checkerboard. The grid starts 25 um from the outline's
 southwest corner with a VDD bump at (25, 25), and a bump is placed wherever
-its 16 um pad lies wholly inside the L. The L holds about 118,705 / 2,500 =
-47.5 bump sites. The box has 8 x 8 of them, of which 16 fall in the notch, so
-there are 48 bumps, 24 per rail. Bumps of one rail are 50 x 1.414 = 70.7 um
-apart along the diagonals, and no point away from the outline edges is more
-than 50 um from a bump of each rail.
+its 16 um pad lies wholly inside the L. On the 380.43 x 380.70 um box the
+eighth column and row of sites, at 375 um, put their pads past the outline
+(375 + 8 = 383 um), so the box holds 7 x 7 sites, of which 9 fall in the
+notch, and there are 40 bumps, 20 per rail. (The first grid, 383.67 x
+383.94 um, held 48.) Bumps of one rail are 50 x 1.414 = 70.7 um apart along
+the diagonals. Along the east and north edges the last bump row stands
+30 um inside the outline.
 
 A 16 um pad covers three M9 straps and three M8 straps of each net, since the
 straps of a net repeat every 5 um. Each bump therefore feeds its own net at
-the 3 x 3 = 9 points where those straps cross under its pad, 216 points per
+the 3 x 3 = 9 points where those straps cross under its pad, 180 points per
 net, and these points, not one point per bump, are the sign-off feed points.
 
 Power is analysed at the peak workload, in which every probe toggles in every
