@@ -18,8 +18,8 @@ outline of 85.05 um square (7,233.5 um2) with minimum port budgets derived
 from the top (R18). Its sign-off run passed every check but goals, which
 failed only because the goal, now met, was still listed as pending; the row
 is removed. The rebuilt tile reads 60.8% routed, over the floorplan check's
-band of 56% to 60%. A tile with a smaller hold margin reads 58.9% at global
-route and was being routed (R18).
+band of 56% to 60%. With a smaller hold margin the routed tile reads 58.9%
+and passes the floorplan check, but has not been through sign-off (R18).
 The top's last sign-off (R17, on the previous tile) ends SIGNOFF OPEN with
 hold at FF (-9.1 ps), scan_out (-106.8 ps), clock slew at TT (90.7 ps) and
 43 slew pins open, flat timing misses setup by 52.9 ps and hold by 12.8 ps,
