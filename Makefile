@@ -12,9 +12,11 @@ include flow/handoff.mk
 
 PYTHON  ?= python3
 # signoff runs on a fixed number of cores, so that two runs repeat exactly.
-# The top's run, whose DRC deck takes most of its time, gets eight.
+# The tile's run goes beside the top's build in make signoff and gets four.
+# The top's run, whose DRC deck takes most of its time, runs alone and gets
+# all but one of the machine's 15 cores.
 SIGNOFF_JOBS     ?= 4
-SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 14
 SIGNOFF ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
@@ -113,18 +115,28 @@ SIGNOFF_TILE  = build/signoff/trg_tile
 SIGNOFF_TOP   = build/signoff/trg_top
 
 # Both levels' final netlists and extracted parasitics, as the sign-off runs
-# wrote them (parasitics/SS.spef and FF.spef), with each tile copy's parasitics read under its instance. One
-# sta session a mode and corner.
+# wrote them (parasitics/SS.spef and FF.spef), with each tile copy's
+# parasitics read under its instance. One sta session a mode and corner, the
+# eight side by side; a session that stops or writes no
+# report fails the target.
 flat:
 	@mkdir -p $(FLAT_DIR)
-	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
 	    spef=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
-	    FLAT_TILE_V=$(SIGNOFF_TILE)/layout/final.v FLAT_TOP_V=$(SIGNOFF_TOP)/layout/final.v \
-	    FLAT_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$spef.spef FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
-	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/sta_$$mode.$$corner.log 2>&1 || status=1; \
+	    rm -f $(FLAT_DIR)/$$mode.$$corner.rpt $(FLAT_DIR)/$$mode.$$corner.status; \
+	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
+	      FLAT_TILE_V=$(SIGNOFF_TILE)/layout/final.v FLAT_TOP_V=$(SIGNOFF_TOP)/layout/final.v \
+	      FLAT_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$spef.spef FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
+	        sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/sta_$$mode.$$corner.log 2>&1; \
+	      echo $$? > $(FLAT_DIR)/$$mode.$$corner.status ) & \
+	  done; \
+	done; \
+	wait; \
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in slow fast; do \
+	    [ "$$(cat $(FLAT_DIR)/$$mode.$$corner.status 2>/dev/null)" = 0 ] || status=1; \
 	    grep -h -E "^(mode|corner|setup_wns_ps|hold_wns_ps|loaded|FLAT)" $(FLAT_DIR)/$$mode.$$corner.rpt | paste -sd' ' || status=1; \
 	  done; \
 	done; \

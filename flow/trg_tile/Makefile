@@ -3,6 +3,7 @@
 # ============================================================================
 
 include flow/common/orfs.mk
+include flow/common/route_threads.mk
 
 TILE_BUILD   ?= build/trg_tile
 TILE_WORK     = $(TILE_BUILD)/orfs
@@ -15,9 +16,9 @@ TILE_RTL ?= rtl/trg_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) r
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/trg_tile/config.mk WORK_HOME=$(TILE_WORK) \
             VERILOG_FILES="$(TILE_RTL)"
 
-# Detailed routing runs on eight threads, and always on eight, since its
-# result depends on the thread count
-TILE_ORFS_WIDE = $(TILE_ORFS) NUM_CORES=8
+# Detailed routing runs on ROUTE_THREADS (route_threads.mk), since its result depends
+# on the thread count
+TILE_ORFS_WIDE = $(TILE_ORFS) NUM_CORES=$(ROUTE_THREADS)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-abstract tile-abstract-early
 .PHONY: tile-report tile-stage-report tile-picture tile-clean
@@ -45,7 +46,7 @@ tile-abstract-early: $(TILE_STAMPS)/abstract_early.done
 # after a change of content and never after a mere change of date.
 define tile_hash
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1);$(if $(2), echo "$(2)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -64,7 +65,7 @@ TILE_CTS_INPUTS = $(TILE_STAMPS)/place.hash \
 
 TILE_GRT_INPUTS = $(TILE_STAMPS)/cts.hash flow/common/route_layers.tcl
 
-TILE_ROUTE_INPUTS = $(TILE_STAMPS)/grt.hash
+TILE_ROUTE_INPUTS = $(TILE_STAMPS)/grt.hash flow/common/route_threads.mk
 
 TILE_FINAL_INPUTS = $(TILE_STAMPS)/route.hash
 
@@ -94,7 +95,7 @@ $(TILE_STAMPS)/grt.hash: $(TILE_STAMPS)/cts.hash FORCE
 	$(call tile_hash,$(TILE_GRT_INPUTS))
 
 $(TILE_STAMPS)/route.hash: $(TILE_STAMPS)/grt.hash FORCE
-	$(call tile_hash,$(TILE_ROUTE_INPUTS))
+	$(call tile_hash,$(TILE_ROUTE_INPUTS),route threads $(ROUTE_THREADS))
 
 $(TILE_STAMPS)/final.hash: $(TILE_STAMPS)/route.hash FORCE
 	$(call tile_hash,$(TILE_FINAL_INPUTS))

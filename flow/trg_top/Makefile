@@ -11,6 +11,7 @@ TOP_WORK          := $(TOP_BUILD)/orfs
 TOP_RESULTS       := $(TOP_WORK)/results/asap7/trg_top/base
 
 include flow/common/orfs.mk
+include flow/common/route_threads.mk
 
 TOP_PLATFORM      := $(FLOW_HOME)/platforms/asap7
 TOP_OPENROAD      := openroad -no_splash -threads 4
@@ -75,14 +76,16 @@ TOP_ORFS = $(ORFS) \
   TOP_GRID_TCL=$(TOP_GRID_TCL) \
   TOP_GRID_MK=$(TOP_GRID_MK)
 
-# The clock tree, routing and final stages run on eight threads: on four,
-# the first pass of detailed routing took over half an hour
-TOP_ORFS_WIDE = $(TOP_ORFS) NUM_CORES=8
+# The clock tree and global route run on eight threads, beside the tile's
+# sign-off run in make signoff. Detailed routing and the ECO, whose results
+# depend on the thread count, run alone on ROUTE_THREADS (route_threads.mk).
+TOP_ORFS_WIDE  = $(TOP_ORFS) NUM_CORES=8
+TOP_ORFS_ROUTE = $(TOP_ORFS) NUM_CORES=$(ROUTE_THREADS)
 
 # A stage reruns when the content of its inputs changes, not their dates
 define top_hash
 	@mkdir -p $(TOP_STAMPS)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1);$(if $(2), echo "$(2)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -127,6 +130,9 @@ $(TOP_STAMPS)/cts.hash: FORCE
 
 $(TOP_STAMPS)/grt.hash: FORCE
 	$(call top_hash,$(TOP_GRT_INPUTS))
+
+$(TOP_STAMPS)/route.hash: FORCE
+	$(call top_hash,flow/common/route_threads.mk,route threads $(ROUTE_THREADS))
 
 $(TOP_STAMPS)/final.hash: FORCE
 	$(call top_hash,$(TOP_FINAL_INPUTS))
@@ -205,9 +211,9 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/grt.hash
 	$(TOP_ORFS_WIDE) do-grt
 	touch $@
 
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done $(TOP_STAMPS)/route.hash
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.*
-	$(TOP_ORFS_WIDE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The GDS takes the tile's layout in; the SRAM has none on this machine and
@@ -221,7 +227,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 # filled one in its place (the stock filler step is a copy on this
 # platform). The final report and the GDS are then written again from it.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
-	$(TOP_ORFS_WIDE) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_INPUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_INPUT_SDC=$(TOP_RESULTS)/5_route.sdc \
 	    ECO_OUTPUT_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
 	    ECO_SDC=sdc/trg_top/flow.sdc

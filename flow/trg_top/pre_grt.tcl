@@ -57,6 +57,35 @@ proc delay_ahead {iterm name} {
     $inst setDoNotTouch $kept
 }
 
+# A delay buffer between a driver and some of its loads, which move to a net
+# of their own behind it
+proc split_ahead {iterms name} {
+    set block [ord::get_db_block]
+    set net   [[lindex $iterms 0] getNet]
+    set kept  [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set inst  [odb::dbInst_create $block $::delay_master $name]
+    lassign [centroid [lmap iterm $iterms {$iterm getInst}]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set delayed [odb::dbNet_create $block "${name}_net"]
+    $delayed setSigType CLOCK
+    [$inst findITerm Y] connect $delayed
+    foreach iterm $iterms {
+        set load  [$iterm getInst]
+        set fixed [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $delayed
+        $load setDoNotTouch $fixed
+    }
+    $net setDoNotTouch $kept
+    $delayed setDoNotTouch $kept
+    $inst setDoNotTouch $kept
+    return $inst
+}
+
 # ============================================================================
 # Sinks
 # ============================================================================
@@ -168,12 +197,17 @@ for {set round 0} {$round < $rounds} {incr round} {
     }
     # Leaves of the register tree that come early get delay ahead of their
     # driver. A branch of its own (the scan output latches) is delayed by
-    # its latest latch.
+    # its latest latch. A buffer that drives registers beside lower levels of
+    # the tree is not delayed itself, since its far leaves came late in R19,
+    # and its registers move behind a delay buffer of their own.
     set leaves [dict create]
+    set leaf_pins [dict create]
     foreach pin $register_pins {
-        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        set db_pin [sta::sta_to_db_pin $pin]
+        set driver [[$db_pin getNet] getFirstOutput]
         if {$driver ne "NULL"} {
             dict lappend leaves [[$driver getInst] getName] [arrival $pin]
+            dict lappend leaf_pins [[$driver getInst] getName] $db_pin
         }
     }
     set delayed 0
@@ -187,8 +221,14 @@ for {set round 0} {$round < $rounds} {incr round} {
         set master [[$driver getMaster] getName]
         set input  [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
         set count  [expr {int(round(($target - $time) / $step))}]
+        set pins   [dict get $leaf_pins $name]
+        set loads  [llength [[[lindex $pins 0] getNet] getITerms]]
         if {$input ne "NULL" && $target - $time > $tolerance && $count > 0 && $count < 40} {
-            lappend edits [list $input $count $name leaf]
+            if {$loads > [llength $pins] + 1} {
+                lappend edits [list $pins $count $name split]
+            } else {
+                lappend edits [list $input $count $name leaf]
+            }
             incr delayed
         }
     }
@@ -200,11 +240,17 @@ for {set round 0} {$round < $rounds} {incr round} {
     global_route -start_incremental
     foreach edit $edits {
         lassign $edit iterm count label kind
-        for {set index 0} {$index < $count} {incr index} {
+        set first 0
+        if {$kind eq "split"} {
+            set name "clock_trim_${round}_0_[regsub -all {[^A-Za-z0-9]+} $label _]"
+            set iterm [[split_ahead $iterm $name] findITerm A]
+            set first 1
+        }
+        for {set index $first} {$index < $count} {incr index} {
             set name "clock_trim_${round}_${index}_[regsub -all {[^A-Za-z0-9]+} $label _]"
             delay_ahead $iterm $name
         }
-        if {$kind ne "leaf"} {
+        if {$kind ni {leaf split}} {
             utl::info FLW 943 "Trim round $round: $count delay buffers ahead of $label"
         }
     }
