@@ -21,6 +21,20 @@ TILE_CHAINS = 4
 TOP_CHAINS  = 36
 BANKS       = 16
 
+# Both faults sit in the same word and are stuck at 1, so the two banks of
+# the two-fault run fail in the same read cycle.
+FAULT_ADDRESS = 0x5A
+FAULT_BITS    = (13, 6)
+FAULT_VALUE   = 1
+
+# March C- elements as (ascending, data expected by the read), None for the
+# write-only element
+MARCH = [(True, None), (True, 0), (True, 1), (False, 0), (False, 1), (True, 0)]
+
+STATUS_FIELDS = ["ack", "busy", "done", "fail", "refused", "aborted",
+                 "bank", "addr", "element", "mask", "banks"]
+STATUS_DIGITS = {"addr": 2, "mask": 8, "banks": 4}
+
 BENCH_FILES = [
     "tb/bench_pkg.sv",
     "tb/sram_fault_pkg.sv",
@@ -347,6 +361,63 @@ def cut_sram_write(netlist, bank):
 
 
 # ============================================================================
+# MBIST results
+# ============================================================================
+
+def expected_status(faults):
+    status = dict.fromkeys(STATUS_FIELDS, 0)
+    status.update(ack=1, done=1)
+    if not faults:
+        return status
+
+    # The first failing read is reported, and of reads in the same cycle the
+    # one of the lowest bank.
+    reads = []
+    for bank, address, bit, value in faults:
+        for element, (ascending, data) in enumerate(MARCH):
+            if data is not None and data != value:
+                step = address if ascending else 255 - address
+                reads.append((element, step, bank, address, bit))
+                break
+    element, step, bank, address, bit = min(reads)
+    status.update(fail=1, bank=bank, addr=address, element=element, mask=1 << bit)
+    for fault in faults:
+        status["banks"] |= 1 << fault[0]
+    return status
+
+
+def parse_status(text):
+    status = {}
+    for name, value in re.findall(r"(\w+) (\S+)", text):
+        if name in STATUS_FIELDS:
+            try:
+                status[name] = int(value, 16 if name in STATUS_DIGITS else 10)
+            except ValueError:
+                status[name] = value
+    return status
+
+
+def field_text(name, value):
+    if not isinstance(value, int):
+        return str(value)
+    if name in STATUS_DIGITS:
+        return f"{value:0{STATUS_DIGITS[name]}x}"
+    return str(value)
+
+
+def status_line(status):
+    shown = {name: field_text(name, status.get(name, "none")) for name in STATUS_FIELDS}
+    banks = status.get("banks")
+    if isinstance(banks, int):
+        flagged = [str(bank) for bank in range(BANKS) if banks >> bank & 1]
+        banks_text = f"banks {' '.join(flagged)}" if flagged else "no bank"
+    else:
+        banks_text = "not read"
+    return (f"fail {shown['fail']}  bank {shown['bank']}  address {shown['addr']}  "
+            f"element {shown['element']}  mask {shown['mask']}  flags {shown['banks']} ({banks_text})")
+
+
+# ============================================================================
 # Simulation
 # ============================================================================
 
@@ -404,6 +475,8 @@ def main():
                         help="build folder (default build/scan_sim/run)")
     parser.add_argument("--report", help="report file (default OUT/scan_sim.rpt)")
     parser.add_argument("--fault-bank", type=int, default=11, help="SRAM given a stuck-at fault")
+    parser.add_argument("--second-fault-bank", type=int, default=4,
+                        help="SRAM given the second fault of the two-fault run")
     parser.add_argument("--break-chain", type=int, metavar="CHANNEL", action="append", default=[],
                         help="swap the SI nets of two flops of this channel's chain")
     parser.add_argument("--wrong-length", type=int, metavar="CHANNEL", action="append", default=[],
@@ -412,6 +485,9 @@ def main():
                         help="drive this scan_out bit high instead of from its gate")
     parser.add_argument("--cut-sram-write", type=int, metavar="BANK",
                         help="tie the write enable of this SRAM low")
+    parser.add_argument("--wrong-result", metavar="FIELD", action="append", default=[],
+                        choices=STATUS_FIELDS,
+                        help="expect bit 0 of this MBIST_STATUS field flipped in the fault runs")
     parser.add_argument("--timeout", type=int, default=1800, help="limit of each simulation, s")
     args = parser.parse_args()
 
@@ -430,8 +506,11 @@ def main():
     try:
         if tile_level and args.cut_sram_write is not None:
             raise Failure("--cut-sram-write needs a top netlist")
-        if not 0 <= args.fault_bank < BANKS:
-            raise Failure(f"no SRAM {args.fault_bank}")
+        for bank in (args.fault_bank, args.second_fault_bank):
+            if not 0 <= bank < BANKS:
+                raise Failure(f"no SRAM {bank}")
+        if args.second_fault_bank == args.fault_bank:
+            raise Failure("the two-fault run needs two different SRAMs")
 
         record(f"level        {'trg_tile' if tile_level else 'trg_top'}")
         record(f"tile         {os.path.abspath(args.tile)}")
@@ -545,9 +624,20 @@ def main():
         lengths = [f"+length{channel}={expected[channel]}" for channel in range(channels)]
         jobs = [start_sim(binary, folder, "shift", ["+test=shift", *lengths])]
         if not tile_level:
-            jobs.append(start_sim(binary, folder, "mbist_clean", ["+test=mbist", "+fault_bank=-1"]))
-            jobs.append(start_sim(binary, folder, "mbist_fault",
-                                  ["+test=mbist", f"+fault_bank={args.fault_bank}"]))
+            first = (args.fault_bank, FAULT_ADDRESS, FAULT_BITS[0], FAULT_VALUE)
+            second = (args.second_fault_bank, FAULT_ADDRESS, FAULT_BITS[1], FAULT_VALUE)
+            low, high = sorted((args.fault_bank, args.second_fault_bank))
+            cases = [("mbist_clean", [], "CHECK MBIST, 16 SRAMs pass"),
+                     ("mbist_fault", [first],
+                      f"CHECK MBIST, SRAM {args.fault_bank} fails at {FAULT_ADDRESS:02x}"),
+                     ("mbist_two_faults", [first, second],
+                      f"CHECK MBIST, SRAMs {low} and {high} fail, {low} first")]
+            for name, faults, title in cases:
+                stuck = [f"+stuck{index}={bank},{address:x},{bit},{value}"
+                         for index, (bank, address, bit, value) in enumerate(faults)]
+                job = start_sim(binary, folder, name, ["+test=mbist", *stuck])
+                job.update(faults=faults, title=title)
+                jobs.append(job)
         for job in jobs:
             finish_sim(job, args.timeout)
 
@@ -587,16 +677,29 @@ def main():
 
         # MBIST results
         for job in jobs[1:]:
-            status = re.search(r"^MBIST fault_bank (-?\d+) saw_busy (\d) (.*)$", job["text"], re.M)
-            good = (status is not None and not job.get("timed_out")
-                    and "GATE PASS mbist" in job["text"])
-            record(f"{job['name']} run {job['seconds']:.0f} s: "
-                   f"{status.group(3) if status else 'no MBIST_STATUS read'}")
-            for line in re.findall(r"^(?:BENCH FAIL|MBIST \d+ SRAM).*$", job["text"], re.M):
+            expected = expected_status(job["faults"])
+            if job["faults"]:
+                for name in args.wrong_result:
+                    expected[name] ^= 1
+                    record(f"break {job['name']} expects {name} {field_text(name, expected[name])}")
+
+            found = re.search(r"^MBIST faults (\d+) saw_busy (\d) (.*)$", job["text"], re.M)
+            status = parse_status(found.group(3)) if found else {}
+            record(f"{job['name']} run {job['seconds']:.0f} s"
+                   f"{'' if found else ', no MBIST_STATUS read'}"
+                   f"{', timed out' if job.get('timed_out') else ''}")
+            for line in re.findall(r"^(?:BENCH FAIL|MBIST \d+ SRAM|MBIST stuck).*$", job["text"], re.M):
                 record(f"  {line}")
-            title = ("CHECK MBIST, 16 SRAMs pass" if job["name"] == "mbist_clean"
-                     else f"CHECK MBIST, fault in SRAM {args.fault_bank} only")
-            record(f"{title:<52}{'PASS' if good else 'FAIL'}")
+            wrong = [name for name in STATUS_FIELDS if status.get(name) != expected[name]]
+            if found:
+                record(f"  {job['name']} read  {status_line(status)}")
+                for name in wrong:
+                    record(f"  {name} read {field_text(name, status.get(name, 'none'))}, "
+                           f"expected {field_text(name, expected[name])}")
+
+            good = (found is not None and int(found.group(1)) == len(job["faults"]) and not wrong
+                    and not job.get("timed_out") and "GATE PASS mbist" in job["text"])
+            record(f"{job['title']:<52}{'PASS' if good else 'FAIL'}")
             failed |= not good
 
     except Failure as error:

@@ -215,19 +215,34 @@ module scan_sim_tb;
 `ifndef TILE_LEVEL
   tap_agent tap;
 
-  task automatic mbist_test(input int fault_bank);
+  task automatic mbist_test();
     mbist_status_t status;
     bit            saw_busy;
     int            cycles;
+    string         text;
+    int            bank;
+    int            address;
+    int            bit_index;
+    int            value;
+    int            count;
 
     tap = new(bus);
     bus.clk_period = 1.0;
     bus.scan_mode  = 1'b0;
     bus.scan_en    = 1'b0;
 
+    // stuck-at faults, +stuckN=BANK,ADDRESS(hex),BIT,VALUE
     clear_faults();
-    if (fault_bank >= 0)
-      add_stuck(fault_bank, 8'h5A, 13, 1'b1);
+    count = 0;
+    while ($value$plusargs($sformatf("stuck%0d=%%s", count), text)) begin
+      if ($sscanf(text, "%d,%h,%d,%d", bank, address, bit_index, value) != 4 ||
+          bank < 0 || bank > 15 || address < 0 || address > 255 ||
+          bit_index < 0 || bit_index > 31 || value < 0 || value > 1)
+        fatal($sformatf("+stuck%0d=%s not understood", count, text));
+      add_stuck(bank, address, bit_index, value[0]);
+      $display("MBIST stuck bank %0d address %02h bit %0d at %0d", bank, address, bit_index, value);
+      count++;
+    end
 
     @(negedge bus.clk);
     bus.rst_n      = 1'b0;
@@ -253,22 +268,11 @@ module scan_sim_tb;
         errors++;
       end
 
+    // The result fields are compared by scan_sim.py, which placed the faults.
     tap.move(1'b0);
     tap.mbist_request(16'hFFFF);
     tap.mbist_wait_ack(status, saw_busy, "mbist");
-    $display("MBIST fault_bank %0d saw_busy %0d %s", fault_bank, saw_busy, status_text(status));
-
-    if (fault_bank < 0) begin
-      if (!(status.ack && status.done && !status.failed && !status.refused && !status.aborted &&
-            status.banks === 16'h0000))
-        errors++;
-    end
-    else begin
-      if (!(status.ack && status.done && status.failed && !status.refused && !status.aborted &&
-            status.banks === 16'(1 << fault_bank) && status.bank === 4'(fault_bank) &&
-            status.address === 8'h5A && status.mask === 32'h0000_2000))
-        errors++;
-    end
+    $display("MBIST faults %0d saw_busy %0d %s", faults.size(), saw_busy, status_text(status));
 
     tap.mbist_release(16'hFFFF, "mbist", 1'b1);
   endtask
@@ -278,7 +282,6 @@ module scan_sim_tb;
   // Run
   // ==========================================================================
   initial begin : main
-    int fault_bank;
     int watchdog_us;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -299,11 +302,7 @@ module scan_sim_tb;
     case (test_name)
       "shift": shift_test();
 `ifndef TILE_LEVEL
-      "mbist": begin
-        if (!$value$plusargs("fault_bank=%d", fault_bank))
-          fault_bank = -1;
-        mbist_test(fault_bank);
-      end
+      "mbist": mbist_test();
 `endif
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
