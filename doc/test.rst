@@ -453,14 +453,33 @@ A TAP reset stops it at the third edge (section 2.4). A request seen while
 5 Results
 =========
 
-The results on the final routed netlists are added from the final run. They
-are recorded in the table below.
+The scan shift and the MBIST runs were made on the routed netlists of run
+R19: the tile's, which gives SIGNOFF PASS, and the top's before its ECO
+stage, which is not signed off. Both netlists were read into Verilator with
+the cells' Liberty models, and every run was driven from the ports and the
+TAP. The results are listed below.
 
-===============================  ========  ========  ======  ====
-Check                            Netlists  Read      Result  Run
-===============================  ========  ========  ======  ====
-Shift through all 36 channels
-MBIST on a good array
-MBIST with one faulty SRAM
-MBIST with two faulty SRAMs
-===============================  ========  ========  ======  ====
+=====================================  =========================================  ======
+Check                                  Read                                       Result
+=====================================  =========================================  ======
+Shift through all 36 channels          Every channel's length and pattern         Pass
+``scan_out`` with ``scan_en`` low      All 36 outputs at 0                        Pass
+MBIST on a good array                  Pass, no bank flagged                      Pass
+MBIST, stuck-at in SRAM 11             Bank 11, address 5a, mask 00002000         Pass
+MBIST, SRAMs 4 and 11 in one read      Bank 4 first, flags of banks 4 and 11      Pass
+=====================================  =========================================  ======
+
+The lines of the MBIST runs in the report read as follows.
+
+::
+
+    mbist_clean read  fail 0  bank 0  address 00  element 0  mask 00000000  flags 0000 (no bank)
+    mbist_fault read  fail 1  bank 11  address 5a  element 1  mask 00002000  flags 0800 (banks 11)
+    mbist_two_faults read  fail 1  bank 4  address 5a  element 1  mask 00000040  flags 0810 (banks 4 11)
+
+In the two-fault run both faults fail in the same read, so the lower bank is
+reported first. Faults in two banks that fail in different reads, and two
+faults in one group of four banks, were not run on the netlists. The checks
+were seen to fail, on the routed netlists of R16, with a wrong expectation for
+every result field and with the write enable of SRAM 11 cut in the netlist.
+The runs are repeated on the signed-off databases by ``make scan-sim``.

@@ -209,3 +209,14 @@ typical-only model or on estimated power are estimates.
      - tile: 0 router violations after 9 passes
      - tile 4,252.7 um2, 60.8%; top clock spread 86.3 ps (SS) at global route
      - r18_outline_clock_scan.rst
+   * - R19
+     - 90e3483, 019658c
+     - tile, top
+     - tile with the 8 ps hold margin signed off (SIGNOFF PASS); top clock trim by leaf; top routed on 14 threads and signed off without the ECO, whose routing did not converge (SIGNOFF FAIL: grid, ir, drc, slack, electrical); flat timing, skew, scan and MBIST run on the routed netlists
+     - tile +3.7; top 0 (latch borrowing); flat -14.5
+     - 0 (sign-off)
+     - tile +1.5 (FF); top -11.6 (FF); flat -3.3 (FF)
+     - 0
+     - top: 0 router violations after 44 passes (1 h 42 min); 84 M5.W.3 markers in sign-off; ECO stopped at 730,160 in its first pass
+     - tile 58.9%; top 144,829.7 um2; skew 145.1 ps; 16 slew pins
+     - r19_tile_signoff_top_route.rst

@@ -125,6 +125,65 @@ timed grt_start {
 timed repair_design {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
+# Slew that repair_design leaves. In R19 it stood at the placement buffers
+# of configuration nets that run over a column of tiles (279 um, four loads,
+# up to 354 ps at the driver), where repair_design finds no room to buffer,
+# and on the tiles' cfg_rdata outputs, which drive 90 um of top wire to the
+# read multiplexer. A buffer over the limit gets the largest drive, and any
+# other driver gets a buffer beside its pin that takes the wire over.
+proc slew_drivers {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set violators [utl::teeStringEnd]
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violators] {
+        set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            utl::error FLW 996 "ECO: slew at $pin, whose net has no driving cell"
+        }
+        dict set drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] $driver
+    }
+    if {[sta::max_slew_violation_count] > 0 && [dict size $drivers] == 0} {
+        utl::error FLW 998 "ECO: [sta::max_slew_violation_count] slew violations, none read from the report"
+    }
+    return $drivers
+}
+
+proc buffer_at_driver {driver name} {
+    set block [ord::get_db_block]
+    set net   [$driver getNet]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
+    lassign [centre [$driver getBBox]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $driver disconnect
+    $driver connect $pin_net
+    [$inst findITerm A] connect $pin_net
+    [$inst findITerm Y] connect $net
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+timed repair_slew {
+    dict for {name driver} [slew_drivers] {
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavor]} {
+            replace_cell [[$driver getInst] getName] BUFx16f_ASAP7_75t_$flavor
+            puts "ECO resized [[$driver getInst] getName] from $master for slew"
+        }
+    }
+    set index 0
+    dict for {name driver} [slew_drivers] {
+        buffer_at_driver $driver slew_buffer_$index
+        puts "ECO buffer slew_buffer_$index at $name"
+        incr index
+    }
+    global_connect
+}
+
 timed repair_timing {
     repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
 }
@@ -249,6 +308,23 @@ timed fill {
 }
 
 global_connect
+
+# global_connect skips the cells kept from repair (ODB-0383), whose supply
+# pins were left on no net in R19
+set supplied 0
+foreach inst [$block getInsts] {
+    foreach pin {VDD VSS} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm connect [$block findNet $pin]
+            $inst setDoNotTouch $kept
+            incr supplied
+        }
+    }
+}
+puts "ECO supply pins connected $supplied"
 
 write_db $::env(ECO_OUTPUT_ODB)
 file copy -force $::env(ECO_INPUT_SDC) $::env(ECO_OUTPUT_SDC)

@@ -302,6 +302,9 @@ foreach members $branches {
 }
 utl::info FLW 946 "[llength $port_latches] scan output and [llength [concat {*}[dict values $tile_latches]]] scan input latches on [llength $branches] branches of their own"
 
+# Supplies first, since global_connect skips the cells that are kept below
+global_connect
+
 # The later repair must not resize, add or remove buffers in the tile, SRAM
 # and latch branches after they were balanced. On the first run it took out
 # repeaters on the way to T6 and T7, which then came 40 ps early (R18).

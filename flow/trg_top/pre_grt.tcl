@@ -32,6 +32,15 @@ proc mean_arrival {pins} {
 
 source flow/trg_top/clock_sinks.tcl
 
+# global_connect skips cells kept from repair (ODB-0383), so a new buffer
+# takes its supplies before it is marked
+proc connect_supplies {inst} {
+    set block [ord::get_db_block]
+    foreach pin {VDD VSS} {
+        [$inst findITerm $pin] connect [$block findNet $pin]
+    }
+}
+
 # A delay buffer between an input pin and the net that drives it
 proc delay_ahead {iterm name} {
     set block [ord::get_db_block]
@@ -45,6 +54,7 @@ proc delay_ahead {iterm name} {
     lassign [centre [[$iterm getInst] getBBox]] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    connect_supplies $inst
     $iterm disconnect
     [$inst findITerm A] connect $net
     set delayed [odb::dbNet_create $block "${name}_net"]
@@ -68,6 +78,7 @@ proc split_ahead {iterms name} {
     lassign [centroid [lmap iterm $iterms {$iterm getInst}]] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    connect_supplies $inst
     [$inst findITerm A] connect $net
     set delayed [odb::dbNet_create $block "${name}_net"]
     $delayed setSigType CLOCK
