@@ -152,10 +152,18 @@ pass counted violations over the whole die, with only the 856 nets guided:
 
 It was stopped at 70% of the first pass. The same router, run alone on the
 routed database with nothing removed and every guide in place, counted 108
-violations at 20% and 265 at 30% of its first pass (stopped there). The
-explosion therefore comes from a step of the ECO before routing (removing
-fillers, the incremental global route, the cleared guides, or the wires
-removed from the 856 nets), and which one was not found in this run. The
+violations at 20% and 265 at 30% of its first pass (stopped there). Two
+more runs on the routed database, each with one step of the ECO alone,
+stayed at that level: with the fillers removed, 104 at 20% and 254 at 30%;
+after an incremental global route with no edit, 108 at 20%; with the
+guides cleared on 79 of every 80 nets, 108 at 20% and 265 at 30%; with the
+wires of 265 nets removed, 148 at 20% and 344 at 30%, and 205 and 420 with
+the guides of the other nets cleared as well. None of these steps causes
+the explosion. The extraction does: the router run right after
+``extract_parasitics`` on the clean routed top, with no other step, counted
+217,281 violations at 20% of its first pass. The ECO stage now takes its
+parasitics from a session of its own (``eco_extract.tcl``) and extracts in
+its own session only after it has written its database. The
 routed top was signed off without the ECO.
 
 Top sign-off without the ECO
@@ -182,8 +190,11 @@ global_connect skips such cells (ODB-0383), so their pins stayed on no net,
 although the cells sit on the rails. The clock hook now connects supplies
 before it marks the branches, the trim connects each buffer that it adds,
 and the ECO connects any supply pin left on no net. The M5.W.3 markers lie
-at one spot near the LUT bank, and their net was not identified in this
-run. The project's floorplan check fails the same 350 pins and passes every
+on the VDD via stacks of the SRAM macro grid (the SRAM's M4 pin to the M7
+strap, with an M5 pad 0.336 by 0.054 um) at the top edge of
+``u_lut_bank.g_bank[9]``. The deck ran on 305 of the die's 1,521 windows and
+met one SRAM. The macro grid is defined for every SRAM alike, and R17's windows met
+none. The project's floorplan check fails the same 350 pins and passes every
 other item of both routed levels.
 
 Flat timing and skew
@@ -233,10 +244,39 @@ parasitics. By group at SS:
      - pins plus insertion 504.9 to 522.2 ps
      - registers 476.4 to 549.8 ps, T0 and T3 30 ps after the others
 
-The estimate on global-route parasitics placed the top's registers and
-the SRAM pins 40 to 90 ps later than extraction does, and by different amounts for long and short
-branches: the scan latch branches, which run far along the south edge, came
-out earliest. Balancing on those estimates cannot reach 80 ps. The trim
+The same clock pins were timed on the trim's global-route parasitics and on
+the sign-off extraction of the routed top (SS, func). Extraction moves the
+groups by different amounts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Extracted minus global route, mean (range)
+   * - Top registers and latches
+     - 4,168
+     - -31.0 ps (-54.4 to -11.4)
+   * - Scan latches
+     - 184
+     - -39.5 ps (-100.7 to -15.6)
+   * - SRAM clock pins
+     - 16
+     - -53.9 ps (-71.1 to -35.8)
+   * - Tile clock pins
+     - 8
+     - -7.4 ps (-24.0 to +12.6)
+   * - Trim buffers
+     - 216
+     - -31.5 ps (-98.5 to +12.7)
+
+The root buffers agree within 5 ps, so the error grows along the branches:
+the register tree and the SRAM half-bank branches come out faster than the
+estimate, while the tile branches, long repeated wires kept from repair,
+come out close to it. After a trim that had aligned the groups' means, the
+tiles therefore land about 24 ps after the top's registers and the SRAMs
+about 23 ps before them, and the scan latches of the south edge up to
+100 ps early. Balancing on those estimates cannot reach 80 ps. The trim
 must be made on extracted parasitics, which needs the ECO's routing to work,
 or on estimates scaled to match extraction.
 

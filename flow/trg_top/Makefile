@@ -138,7 +138,7 @@ $(TOP_STAMPS)/final.hash: FORCE
 	$(call top_hash,$(TOP_FINAL_INPUTS))
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash FORCE
-	$(call top_hash,$(TOP_STAMPS)/final.hash $(TOP_FLOW)/eco.tcl \
+	$(call top_hash,$(TOP_STAMPS)/final.hash $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_extract.tcl \
 	  $(TOP_RESULTS)/5_route.odb sdc/trg_top/flow.sdc sdc/trg_top/clocks_ports.sdc \
 	  flow/common/route_layers.tcl)
 
@@ -227,7 +227,10 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 # filled one in its place (the stock filler step is a copy on this
 # platform). The final report and the GDS are then written again from it.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
+	    ECO_INPUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_1_fill.before.spef
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_SPEF=$(TOP_RESULTS)/6_1_fill.before.spef \
 	    ECO_INPUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_INPUT_SDC=$(TOP_RESULTS)/5_route.sdc \
 	    ECO_OUTPUT_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
 	    ECO_SDC=sdc/trg_top/flow.sdc

@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
 }
 
 # The kit has one set of extraction rules, so both corners read one SPEF.
-# M8 and M9 get the rules' sheet values, as in the final report.
+# M8 and M9 get the rules' sheet values, as in the final report. This
+# session extracts only after its database is written.
 proc extract {spef} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
@@ -57,8 +58,12 @@ proc extract {spef} {
     }
 }
 
-timed extract_before {
-    extract $stem.before.spef
+# The routed top's parasitics come from a session of their own
+# (eco_extract.tcl), and both corners read one SPEF
+timed read_parasitics {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
 }
 
 # The flow's constraints leave scan_en free, so that shift paths are

@@ -9,9 +9,7 @@ probe sample. It is built in ASAP7 with full scan and with memory BIST through
 an IEEE 1149.1 TAP. The design is described in `doc/spec.rst`, its ports and
 registers in `doc/interface.rst`.
 
-![Routed top level](runs/trg_top_routed.png)
-
-![Routed tile](runs/trg_tile_routed.png)
+![Routed top level, R19](runs/trg_top_routed.png)
 
 **Status: not signed off.** The tile `trg_tile` gives SIGNOFF PASS at the
 locked outline of 85.05 um square (7,233.5 um2, 58.9% routed): setup
@@ -22,7 +20,7 @@ repairs slew and hold on the extracted wires, did not converge in detailed
 routing, and the top's sign-off ran on the database before it: SIGNOFF FAIL
 with 16 slew pins over 0.32 ns at SS, hold at FF -11.6 ps on 41 probe
 inputs, 350 supply pins of kept clock buffers on no net (grid, and with it
-ir), and 84 M5.W.3 markers at one spot (drc). Flat timing reads -14.5 ps of
+ir), and 84 M5.W.3 markers on the via stacks of the SRAMs' power grid (drc). Flat timing reads -14.5 ps of
 setup at SS and -3.3 ps of hold at FF, and the clock spreads 145.1 ps at SS
 over top, tiles and SRAM pins on the routed top, against 77.3 ps estimated
 at global route (R19). The clock slew and the die area of the top now meet
@@ -126,4 +124,4 @@ sign-off at present.
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `scripts/` | The project's own checks |
 | `doc/` | Specification, interface, design review and integration notes |
-| `runs/` | Table of runs, run records and layout pictures |
+| `runs/` | Table of runs, run records and layout pictures of both levels (`trg_top_routed.png`, `trg_tile_routed.png`) |
