@@ -319,6 +319,9 @@ hours if the ECO stage works.
 Not run
 -------
 
-The top's ECO did not finish, so the ECO's supply connection and slew
-repair have not reached a routed database, and no routed top is signed off.
-The hand-off views were not built on these databases.
+The ECO with the separate extraction was run again on the routed top at
+the end of this run, and its result has not been through the top's
+sign-off, so no routed top is signed off. The supply connections of the
+clock hook and the trim have not been exercised, since CTS was not run
+again. The tile has not been routed on 14 threads. The hand-off views were
+not built on these databases.

@@ -17,7 +17,9 @@ locked outline of 85.05 um square (7,233.5 um2, 58.9% routed): setup
 its views with a clock trimmed on global-route parasitics (0 router
 violations after 1 h 42 min on 14 threads), but its ECO stage, which
 repairs slew and hold on the extracted wires, did not converge in detailed
-routing, and the top's sign-off ran on the database before it: SIGNOFF FAIL
+routing, because the router ran in the session that had extracted the
+parasitics (the extraction now has a session of its own), and the top's
+sign-off ran on the database before it: SIGNOFF FAIL
 with 16 slew pins over 0.32 ns at SS, hold at FF -11.6 ps on 41 probe
 inputs, 350 supply pins of kept clock buffers on no net (grid, and with it
 ir), and 84 M5.W.3 markers on the via stacks of the SRAMs' power grid (drc). Flat timing reads -14.5 ps of
@@ -107,9 +109,10 @@ on eight threads (R18) and has not yet been routed on 14. The tile's
 sign-off runs beside the top's build, the top's sign-off took 34 min on 14
 jobs, and flat timing runs its eight sessions side by side (5 min). The
 top's placement repeats exactly from one floorplan database (R18). The ECO
-stage that `make signoff` runs on the routed top does not yet converge in
-its detailed routing (R19), so `make signoff` does not reach the top's
-sign-off at present.
+stage that `make signoff` runs on the routed top did not converge in its
+detailed routing while it extracted in the same session (R19); with the
+extraction in a session of its own its router behaves as a plain re-route,
+but that stage has not yet been through the top's sign-off.
 
 ## Layout of the repository
 
