@@ -320,7 +320,10 @@ Not run
 -------
 
 The ECO with the separate extraction was run again on the routed top at
-the end of this run, and its result has not been through the top's
+the end of this run. Its router's first pass took 19 min on 14 threads
+(3 h 20 min of processor time, as much as the full route's first pass) and
+left 3,379 violations, 252 of them M1 spacing at the new cells; the second
+pass was running at the landing. Its result has not been through the top's
 sign-off, so no routed top is signed off. The supply connections of the
 clock hook and the trim have not been exercised, since CTS was not run
 again. The tile has not been routed on 14 threads. The hand-off views were
