@@ -59,6 +59,10 @@ TOP_CTS_INPUTS    := $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
                      sdc/trg_top/flow.sdc sdc/trg_top/clocks_ports.sdc
 TOP_GRT_INPUTS    := $(TOP_FLOW)/pre_grt.tcl $(TOP_FLOW)/clock_sinks.tcl flow/common/route_layers.tcl
 TOP_TILE_GDS      ?= build/trg_tile/orfs/results/asap7/trg_tile/base/6_final.gds
+# The clock trim of the routed top times it flat with the tile's routed
+# netlist and extraction
+TOP_TILE_NETLIST  ?= build/trg_tile/orfs/results/asap7/trg_tile/base/6_final.v
+TOP_TILE_SPEF     ?= build/trg_tile/orfs/results/asap7/trg_tile/base/6_final.spef
 TOP_FINAL_INPUTS  := $(TOP_FLOW)/layer_rc.tcl $(TOP_TILE_GDS)
 
 # ============================================================================
@@ -139,7 +143,8 @@ $(TOP_STAMPS)/final.hash: FORCE
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash FORCE
 	$(call top_hash,$(TOP_STAMPS)/final.hash $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_extract.tcl \
-	  $(TOP_RESULTS)/5_route.odb sdc/trg_top/flow.sdc sdc/trg_top/clocks_ports.sdc \
+	  $(TOP_FLOW)/skew_trim.tcl $(TOP_TILE_NETLIST) $(TOP_TILE_SPEF) \
+	  $(TOP_RESULTS)/5_route.odb sdc/trg_top/flow.sdc sdc/trg_top/func.sdc sdc/trg_top/clocks_ports.sdc \
 	  flow/common/route_layers.tcl)
 
 # ============================================================================
@@ -226,10 +231,24 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 # The ECO reads the routed database, which it never writes, and writes the
 # filled one in its place (the stock filler step is a copy on this
 # platform). The final report and the GDS are then written again from it.
+# Ahead of it, the clock trim chooses flavor swaps of clock buffers on the
+# routed top's extraction at SS, timed flat with the tiles, and reports the
+# spread that they give at FF; the ECO applies them before its repair.
+TOP_TRIM = FLOW_HOME=$(FLOW_HOME) TRIM_TILE_NETLIST=$(TOP_TILE_NETLIST) TRIM_TILE_SPEF=$(TOP_TILE_SPEF) \
+  TRIM_TOP_NETLIST=$(TOP_RESULTS)/6_1_fill.before.v TRIM_TOP_SPEF=$(TOP_RESULTS)/6_1_fill.before.spef \
+  TRIM_SWAPS=$(TOP_BUILD)/reports/clock_swaps.txt
+
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
+	@mkdir -p $(TOP_BUILD)/reports
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
-	    ECO_INPUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_1_fill.before.spef
+	    ECO_INPUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_1_fill.before.spef \
+	    ECO_NETLIST=$(TOP_RESULTS)/6_1_fill.before.v
+	$(TOP_TRIM) TRIM_MODE=trim TRIM_CORNER=slow TRIM_REPORT=$(TOP_BUILD)/reports/clock_trim_slow.rpt \
+	    sta -no_splash -exit $(TOP_FLOW)/skew_trim.tcl > $(TOP_BUILD)/reports/clock_trim_slow.log 2>&1
+	$(TOP_TRIM) TRIM_MODE=check TRIM_CORNER=fast TRIM_REPORT=$(TOP_BUILD)/reports/clock_trim_fast.rpt \
+	    sta -no_splash -exit $(TOP_FLOW)/skew_trim.tcl > $(TOP_BUILD)/reports/clock_trim_fast.log 2>&1
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_CLOCK_SWAPS=$(TOP_BUILD)/reports/clock_swaps.txt FLOW_PROBE_HOLD_MARGIN=0 \
 	    ECO_SPEF=$(TOP_RESULTS)/6_1_fill.before.spef \
 	    ECO_INPUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_INPUT_SDC=$(TOP_RESULTS)/5_route.sdc \
 	    ECO_OUTPUT_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(TOP_RESULTS)/6_1_fill.sdc \

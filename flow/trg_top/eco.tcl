@@ -72,6 +72,49 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# ============================================================================
+# Clock trim
+# ============================================================================
+
+# The clock buffers whose flavor the trim on the routed top changed
+# (skew_trim.tcl). A swap keeps the layout, so no wire changes. The buffers
+# are kept from repair, and odb refuses to edit them while they are.
+proc apply_clock_swaps {path} {
+    set block [ord::get_db_block]
+    set stream [open $path]
+    set count 0
+    foreach line [split [read $stream] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
+        }
+        if {[llength $line] != 3} {
+            utl::error FLW 989 "ECO: unreadable clock swap line: $line"
+        }
+        lassign $line name from to
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 989 "ECO: no clock buffer $name to swap"
+        }
+        if {[[$inst getMaster] getName] ne $from} {
+            utl::error FLW 989 "ECO: $name is [[$inst getMaster] getName], not $from"
+        }
+        set master [[ord::get_db] findMaster $to]
+        if {$master eq "NULL"} {
+            utl::error FLW 989 "ECO: no master $to"
+        }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell $name $to
+        $inst setDoNotTouch $kept
+        if {[[$inst getMaster] getName] ne $to} {
+            utl::error FLW 989 "ECO: $name stayed [[$inst getMaster] getName]"
+        }
+        incr count
+    }
+    close $stream
+    puts "ECO clock buffers swapped $count"
+}
+
 proc report_figures {label} {
     puts "ECO $label setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
     puts "ECO $label hold  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
@@ -80,6 +123,13 @@ proc report_figures {label} {
 }
 
 report_figures before
+
+if {[info exists ::env(ECO_CLOCK_SWAPS)] && $::env(ECO_CLOCK_SWAPS) ne ""} {
+    timed clock_swaps {
+        apply_clock_swaps $::env(ECO_CLOCK_SWAPS)
+    }
+    report_figures trimmed
+}
 
 # ============================================================================
 # Repair

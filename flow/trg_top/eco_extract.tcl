@@ -17,3 +17,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
+
+# The routed netlist, which the clock trim times flat with the tiles
+write_verilog $::env(ECO_NETLIST)

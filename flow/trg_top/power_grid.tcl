@@ -53,6 +53,12 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 # SRAMs
 # ============================================================================
 
-# fakeram7_256x32 has its rails on M4 and blocks only M1 to M4
+# fakeram7_256x32 has its rails on M4 and blocks only M1 to M4. The stack
+# from a rail to an M7 strap leaves an M5 pad as wide as its row of cuts,
+# (n - 1) pitches and one cut, and the deck refuses a horizontal M5 width
+# that is an even multiple of 24 nm (M5.W.3). At the 78 nm pitch, the five
+# cuts where a strap half covers a rail made a 336 nm pad (84 markers in
+# R19). At 80 nm and at most six cuts, the pads are 24, 104, 184, 264, 344
+# and 424 nm, none an even multiple.
 define_pdn_grid -macro -cells fakeram7_256x32 -name sram -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.080 -max_columns 6

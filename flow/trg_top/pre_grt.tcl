@@ -142,7 +142,39 @@ if {$register_root eq "NULL"} {
 # Trim rounds
 # ============================================================================
 
+# The estimate from global routes put more capacitance on the clock nets
+# than the extraction of the routed top found: per net, extracted over
+# estimated total capacitance had a median of 0.71 on register leaves, 0.66
+# on the trunk and 0.58 on the SRAM and latch branches, and the resistance
+# 0.6 to 0.9 (R19). The sinks' arrivals came 31.8 ps early on average
+# after extraction (sd 9.6 ps), unevenly by group. The trim therefore times
+# on layer values scaled to the extraction: capacitance by 0.70 and
+# resistance by 0.80 on M1 to M4, where the leaves and short branches run,
+# and by 0.90 and 0.95 on M5 to M7. Timed so on R19's global routes, the
+# arrivals came 6.1 ps late on average against extraction (sd 7.2 ps): the
+# registers 5.9, the latches 10.6, the SRAM pins 21.2 and the tile pins
+# -14.6 ps. What is left is trimmed on the routed top (skew_trim.tcl). The
+# stock values come back for the flow's repair. The platform's layer values
+# are read from its setRC.tcl and scaled.
+proc scaled_layer_rc {} {
+    set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set text [read $stream]
+    close $stream
+    set count 0
+    foreach {line layer resistance capacitance} [regexp -all -inline -line \
+        {^set_layer_rc -layer (M[1-7]) -resistance (\S+) -capacitance (\S+)$} $text] {
+        lassign [expr {$layer in {M5 M6 M7} ? {0.95 0.90} : {0.80 0.70}}] r_scale c_scale
+        set_layer_rc -layer $layer -resistance [expr {$resistance * $r_scale}] \
+            -capacitance [expr {$capacitance * $c_scale}]
+        incr count
+    }
+    if {$count != 7} {
+        utl::error FLW 947 "Read $count layer values of M1 to M7 from the platform's setRC.tcl, not 7"
+    }
+}
+
 set_propagated_clock [all_clocks]
+scaled_layer_rc
 global_route
 set tolerance 12.0
 set step      25.0
@@ -274,4 +306,5 @@ if {$round == $rounds} {
 
 # The flow routes again and estimates from its own routes, which the
 # estimator refuses while it holds those of the trim
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

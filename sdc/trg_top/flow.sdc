@@ -23,5 +23,17 @@ set_input_delay  {*}$outside -min 0    [get_ports {scan_mode scan_en scan_in*}]
 set_multicycle_path 5 -setup -from [get_ports {scan_mode scan_en scan_in*}]
 set_multicycle_path 4 -hold  -from [get_ports {scan_mode scan_en scan_in*}]
 
+# Probe inputs into the tiles lost 24.5 ps of hold at FF between the
+# repair on global-route estimates and the extracted routed top (R19: +12.9
+# to -11.6 ps into u_tile3), and the clock trim of the routed top moves the
+# tile clock pins by a few ps more. Repair before routing takes them against
+# a minimum input delay 15 ps below the budget's. The ECO, on extracted
+# parasitics, sets FLOW_PROBE_HOLD_MARGIN to 0.
+set probe_hold_margin 15
+if {[info exists ::env(FLOW_PROBE_HOLD_MARGIN)]} {
+  set probe_hold_margin $::env(FLOW_PROBE_HOLD_MARGIN)
+}
+set_input_delay {*}$outside -min [expr {-$probe_hold_margin}] [get_ports probe_in*]
+
 # scan_out is timed in scan_shift; here only hold is checked
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
