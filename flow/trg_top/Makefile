@@ -141,7 +141,7 @@ $(TOP_STAMPS)/route.hash: FORCE
 $(TOP_STAMPS)/final.hash: FORCE
 	$(call top_hash,$(TOP_FINAL_INPUTS))
 
-$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash FORCE
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.done FORCE
 	$(call top_hash,$(TOP_STAMPS)/final.hash $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_extract.tcl \
 	  $(TOP_FLOW)/skew_trim.tcl $(TOP_TILE_NETLIST) $(TOP_TILE_SPEF) \
 	  $(TOP_RESULTS)/5_route.odb sdc/trg_top/flow.sdc sdc/trg_top/func.sdc sdc/trg_top/clocks_ports.sdc \
