@@ -345,7 +345,16 @@ Before the flow's global route and repair, the design is routed globally once
 and the clock is trimmed on those parasitics at SS: delay buffers go ahead of
 each tile branch, each SRAM half-bank and SRAM, each scan latch branch and each
 early leaf of the register tree until it is within half a buffer (12 ps) of
-the target, which is the later of the register mean and the latest tile. The
+the target, which is the later of the register mean and the latest tile. That
+trim times on the platform's layer values scaled to the extraction of a routed
+top (capacitance 0.70 and resistance 0.80 on M1 to M4, 0.90 and 0.95 on M5 to
+M7), since the stock values put 30 to 40% more capacitance on the clock nets
+than extraction found. Once the top is routed and extracted, it is timed flat
+with its tiles at SS, and clock buffers of the top change threshold flavor
+(SLVT, LVT, RVT) one at a time until the spread is at most 60 ps: a buffer
+ahead of the earliest sink is slowed, or one ahead of the latest sink sped
+up, when the other sinks behind it leave room. A flavor keeps the cell's
+layout, so no wire changes; the ECO applies the swaps before its repair. The
 plan is 80 ps of spread over the top's registers, the tile registers and the
 SRAM pins at SS and FF, against the limit of 100 ps, and every clock pin at
 or below 60 ps of slew at TT. Scan shift uses the same pin at 200 MHz.

@@ -72,9 +72,6 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# The slew limit of the repair after global routing (pre_grt.tcl)
-set_max_transition 150 [current_design]
-
 # ============================================================================
 # Clock trim
 # ============================================================================

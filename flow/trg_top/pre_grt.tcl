@@ -308,11 +308,3 @@ if {$round == $rounds} {
 # estimator refuses while it holds those of the trim
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-
-# The tile's views time its inputs at the slew of the tile's own sign-off,
-# where a BUFx4 drives each input. In R19 a configuration net over a column
-# of tiles reached the T3 pins with 318 ps of slew (a BUFx3 on 71.8 fF),
-# and flat setup there read 15 to 40 ps below the top's own figure. The
-# repair after global routing, and the ECO, keep every net of the top at
-# 150 ps or less, against the 320 ps of the sign-off limit.
-set_max_transition 150 [current_design]

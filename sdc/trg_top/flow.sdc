@@ -9,6 +9,15 @@ set clk_period 1000
 
 source sdc/trg_top/clocks_ports.sdc
 
+# The tile's views time its inputs at the slew of the tile's own sign-off,
+# where a BUFx4 drives each input. In R19 a configuration net over a column
+# of tiles reached the T3 pins with 318 ps of slew (a BUFx3 on 71.8 fF), and
+# flat setup there read 15 to 40 ps below the top's own figure. Every repair
+# of the flow, from placement to the ECO, keeps the top's nets at 150 ps or
+# less, against the 320 ps of the sign-off limit. Set at global route only
+# (R20), the limit took that stage's repair 34.6 min for 4,042 buffers.
+set_max_transition 150 [current_design]
+
 # ============================================================================
 # Test ports, clk
 # ============================================================================
