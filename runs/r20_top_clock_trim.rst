@@ -1,0 +1,214 @@
+==========================================================================
+R20 Top clock trim on the routed top, calibrated estimates, SRAM grid vias
+==========================================================================
+
+The top was rebuilt from synthesis on the R19 tile (unchanged, SIGNOFF PASS)
+with four changes, each drawn from R19's routed and extracted top, and taken
+through routing, the clock trim, the ECO, its sign-off run and the project's
+checks in one ``scripts/signoff_all.sh --from top-gds`` run.
+
+Estimate against extraction
+---------------------------
+
+The trim before global routing balanced the clock on the flow's estimate
+from global routes. R19's clock nets were timed on that estimate and on
+the sign-off extraction of the routed top, and the two were compared net by
+net (total capacitance and resistance of each net's SPEF entry) and sink by
+sink (arrival at SS, func).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - Count
+     - Extracted over estimated capacitance (median)
+     - Resistance (median)
+   * - Register leaves
+     - 166
+     - 0.71
+     - 0.79
+   * - Register tree trunk
+     - 37
+     - 0.66
+     - 0.90
+   * - SRAM and latch branches
+     - 96
+     - 0.58
+     - 0.63
+   * - Trim buffers' nets
+     - 216
+     - 0.89
+     - 0.56
+   * - Signal nets over 50 fF
+     - 59
+     - 0.97
+     - 0.92
+
+Nets with the tree builder's non-default rule (double spacing) came out at
+0.55 to 0.80, those without at 0.80. Along a path the error grows stage by
+stage: 2 to 3 ps on each trunk buffer, 7 to 9 ps at a leaf, and 14 to 35 ps
+on the long branch wires to the SRAM half-banks and the scan latches, which
+one buffer drives over hundreds of micrometres (``scan_latch_10``: 99.2 ps
+of wire estimated, 64.1 ps extracted). The branch to T3 went the other way
+(62.0 ps estimated, 77.1 ps extracted, on a wire shared with T2).
+
+With the platform's layer values scaled (capacitance 0.70 and resistance
+0.80 on M1 to M4, 0.90 and 0.95 on M5 to M7), the same global routes gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate minus extraction (ps)
+     - Stock values
+     - Scaled values
+   * - All sinks, mean (sd)
+     - +31.8 (9.6)
+     - +6.1 (7.2)
+   * - Top registers
+     - +31.4
+     - +5.9
+   * - Scan latches
+     - +39.5 (up to +100.7)
+     - +10.6 (up to +43.6)
+   * - SRAM clock pins
+     - +53.9
+     - +21.2
+   * - Tile clock pins
+     - +7.4 (-12.6 to +24.0)
+     - -14.6 (-41.0 to +2.7)
+
+Uniform scaling (0.8 and 0.85 on all layers) and scaling of M1 to M4 alone
+were tried on the same data and left larger group offsets. The tile
+branches, long repeated wires, do not follow the short nets' ratio, so no
+scaling aligns every group: the trim before routing now times on the scaled
+values, and what is left is trimmed on the routed top.
+
+Clock trim on the routed top
+----------------------------
+
+``flow/trg_top/skew_trim.tcl`` reads the routed top's netlist and extraction
+and the tile's, times them flat at SS, and changes the threshold flavor of
+top clock buffers (SLVT, LVT, RVT share a layout) one at a time: a buffer
+ahead of the earliest sink is slowed, or one ahead of the latest sink sped
+up, if the other sinks behind it leave room, and a swap is kept only if the
+spread shrinks. Tried on R19's routed top and sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spread over top, tiles and SRAM pins
+     - R19 as routed
+     - Trimmed to 60 ps (24 swaps)
+     - Trimmed to 40 ps (34 swaps)
+   * - SS (late)
+     - 145.1 ps
+     - 59.5 ps
+     - 48.0 ps
+   * - FF (late, same swaps)
+     - 102.1 ps
+     - 77.0 ps
+     - 77.0 ps
+
+The swaps slow the register tree's delay chain (three buffers to RVT), the
+scan latch branches and one SRAM half-bank, and speed the branches to T0 and
+T3 (SLVT). Timed flat with the 24 swaps, R19's netlists read hold +2.1 ps at
+FF (was -3.3 ps) and setup -41.6 ps at SS (was -14.5 ps), on the same
+configuration path into T3: ``place6661`` (BUFx3) drove 71.8 fF with 318 ps
+of slew, and the wire to the tile pin took 317.6 ps. The tile's views time
+its inputs at the slew of its own sign-off (a BUFx4 driver), so the top's
+figure for that path was 15 to 40 ps better than the flat one. Repair after
+global routing and the ECO now hold the top's nets to 150 ps of slew.
+
+SRAM macro grid
+---------------
+
+The 84 M5.W.3 markers of R19 sat on via stacks from the SRAM rails (M4) to
+the M7 straps. The M5 pad of such a stack is as wide as its row of cuts:
+(n - 1) pitches plus one 24 nm cut. At the 78 nm pitch, five cuts (where a
+strap half covers a rail) gave 336 nm, an even multiple of 24 nm, which the
+deck refuses. The database's generated vias were listed before and after
+the change (pdngen on the floorplan database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Via (M4 to M5)
+     - 78 nm pitch
+     - 80 nm pitch, at most six cuts
+   * - Widest
+     - 7 cuts, 492 nm (2,585)
+     - 6 cuts, 424 nm (2,585)
+   * - Partial strap
+     - 5 cuts, 336 nm (55), 4 cuts, 258 nm (55)
+     - 4 cuts, 264 nm (55)
+   * - Two cuts
+     - 102 nm (165)
+     - 104 nm (165)
+
+Warnings of vias not inserted stayed at 71 in both.
+
+Tile release run
+----------------
+
+``signoff run signoff/trg_tile.toml --release`` on the R19 tile, against the
+figures that R19's sign-off run recorded in ``runs/signoff.csv``:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trg_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+It ran on one core beside the top's detailed routing (1 h 19 min).
+
+Top build
+---------
+
+The top was built again from synthesis on the R19 tile views. After the
+tree and the hook, the trim before global routing, on the scaled layer
+values, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trim round
+     - Top registers
+     - Tile registers (pin plus insertion)
+     - SRAM pins
+   * - 0
+     - 299.4 to 529.6 ps (mean 490.4)
+     - 422.7 to 469.0 ps
+     - 368.6 to 407.9 ps
+   * - 2 (last)
+     - 475.7 to 532.6 ps (mean 496.8)
+     - 479.6 to 500.0 ps
+     - 479.7 to 505.6 ps
+
+The repair after global routing at 150 ps of slew found 1,964 nets over
+its target (120 ps with the flow's 20% margin), inserted 4,042 buffers in
+1,841 nets and resized 773 cells, and took 34.6 min (43 s in R19). Hold
+repair then inserted 664 buffers (541 endpoints) and left setup +8.7 ps
+and hold +15.0 ps at global route.
+
+Detailed routing of the top ran on 14 threads from 20:59. Its first
+passes went as in R19, but from the fifth pass on a few violations stayed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Violations after each
+     - Time
+   * - 0 to 4
+     - 11,304, 2,362, 2,013, 118, 21
+     - 62.8 min
+   * - 5 to 35
+     - 22, then 4 to 8
+     - 95 min (guide passes 0.6 to 2.5 min, on one thread; stubborn-tile
+       passes 5.6 to 15.5 min)
+
+The ones left are Metal Spacing (and two end-of-line keep-outs) on M3
+between the VSS via stacks under the M7 straps and scan-enable nets
+(``net12169``, ``net12170``, ``net12195``, ``net12197``, ``net12509``,
+``net7456``), each driven by a BUFx16f that the repair at 150 ps had put
+among the SE pins of 15 to 20 flops. The run reaches the router's pass
+limit (64) at about 01:15 unless the count falls to 0 before.

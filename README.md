@@ -13,20 +13,21 @@ registers in `doc/interface.rst`.
 
 **Status: not signed off.** The tile `trg_tile` gives SIGNOFF PASS at the
 locked outline of 85.05 um square (7,233.5 um2, 58.9% routed): setup
-+3.7 ps at SS and hold +1.5 ps at FF (R19). The top `trg_top` was routed on
-its views with a clock trimmed on global-route parasitics (0 router
-violations after 1 h 42 min on 14 threads), but its ECO stage, which
-repairs slew and hold on the extracted wires, did not converge in detailed
-routing, because the router ran in the session that had extracted the
-parasitics (the extraction now has a session of its own), and the top's
-sign-off ran on the database before it: SIGNOFF FAIL
-with 16 slew pins over 0.32 ns at SS, hold at FF -11.6 ps on 41 probe
-inputs, 350 supply pins of kept clock buffers on no net (grid, and with it
-ir), and 84 M5.W.3 markers on the via stacks of the SRAMs' power grid (drc). Flat timing reads -14.5 ps of
-setup at SS and -3.3 ps of hold at FF, and the clock spreads 145.1 ps at SS
-over top, tiles and SRAM pins on the routed top, against 77.3 ps estimated
-at global route (R19). The clock slew and the die area of the top now meet
-their limits. Every open item stands in `signoff/pending`.
++3.7 ps at SS and hold +1.5 ps at FF (R19), and passes the release bars
+against its recorded figures (R20). The top `trg_top` is not signed off.
+Its R19 sign-off, on the routed database before the ECO, failed on slew,
+hold at FF, supply pins of kept clock buffers, IR and 84 M5.W.3 markers,
+and its clock spread 145.1 ps at SS over top, tiles and SRAM pins. R20
+traced the spread to the global-route estimate, which put 30 to 40% more
+capacitance on the clock nets than extraction found, and added a clock trim
+on the routed, extracted top that swaps clock buffers between threshold
+flavors without changing a wire: on R19's routed top it gave 59.5 ps at SS
+and 77.0 ps at FF. The SRAM grid's vias, the supply pins and a 150 ps slew
+limit against the flat setup miss into T3 are mended in the flow. The R20
+top was rebuilt with all of these, but its detailed routing stayed at 4 to
+8 violations on M3 beside the VSS via stacks from its fifth pass on, so the
+new top has not yet reached the ECO or sign-off. Every open item stands in
+`signoff/pending`.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
@@ -49,8 +50,8 @@ figures. Each figure names the run that made it (records in `runs/`).
 | Probe bits per cycle | 1,024 | 1,024 (testbench workload) | R06 |
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile sign-off: setup +3.7 ps, hold +1.5 ps (FF); top sign-off before the ECO: setup met (0 ps on a borrowing latch), hold -11.6 ps at FF (probe inputs into T3, 41 endpoints) | R19 |
-| Flat timing, every mode | setup and hold met at SS and FF | setup -14.5 ps at SS (config path into T3), scan_shift met; hold -3.3 ps at FF (probe input into T3) | R19 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile sign-off: setup +3.7 ps, hold +1.5 ps (FF), release bars passed (R20); top sign-off before the ECO: setup met (0 ps on a borrowing latch), hold -11.6 ps at FF (probe inputs into T3, 41 endpoints) | R19, R20 |
+| Flat timing, every mode | setup and hold met at SS and FF | setup -14.5 ps at SS (config path into T3, a 318 ps slew at the tile pin), scan_shift met; hold -3.3 ps at FF (probe input into T3); with R20's clock trim on the same netlists, setup -41.6 ps and hold +2.1 ps (func) | R19, R20 |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
 | Top size | about 12,000 cells | 19,581 logic cells placed (flow count) | R04 |
@@ -61,7 +62,7 @@ figures. Each figure names the run that made it (records in `runs/`).
 | SLVT share | at most 35% per level | tile 7.7% of cells (4.5% of area), top 5.3% (4.0%), both routed | R19 |
 | Static IR drop, top share | 1.9% at peak | not counted in R19 (175 clock buffers without supply nets); VDD 0.75%, VSS 0.86% on the previous top (bump sources) | R17 |
 | Static IR drop, tile share | 0.5% at peak | 0.19% (tile sign-off, fed over its top straps) | R19 |
-| Clock skew | at most 100 ps over tiles and top | tile 29.5 ps at SS (sign-off); 145.1 ps at SS and 102.1 ps at FF over tiles, top and SRAM pins on the routed top (77.3 ps at global route) | R19 |
+| Clock skew | at most 100 ps over tiles and top | tile 29.5 ps at SS (sign-off); 145.1 ps at SS and 102.1 ps at FF over tiles, top and SRAM pins on R19's routed top, 59.5 ps and 77.0 ps after the clock trim on that database (trial, not signed off) | R19, R20 |
 | Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the routed netlists | R13, R17 |
 | MBIST on all 16 macros | pass through the TAP | passes on the routed netlists, finds a fault put in one SRAM, and reports the lower of two SRAMs that fail in one read | R19 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 30 of 30 and 19 of 20 | R18 |
@@ -112,7 +113,12 @@ top's placement repeats exactly from one floorplan database (R18). The ECO
 stage that `make signoff` runs on the routed top did not converge in its
 detailed routing while it extracted in the same session (R19); with the
 extraction in a session of its own its router behaves as a plain re-route,
-but that stage has not yet been through the top's sign-off.
+but that stage has not yet been through the top's sign-off. In an empty
+build folder, `make signoff` stopped at once on the ECO stage's hash, which
+read the routed database before it existed; the hash now waits for it
+(R20). The R20 top's repair at global route took 34.6 min under the new
+slew limit, which now applies from placement on, and its detailed routing
+spent 95 min after its fifth pass on 4 to 8 violations (R20).
 
 ## Layout of the repository
 
