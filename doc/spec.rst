@@ -919,6 +919,14 @@ drove with 287 ps of slew, and a configuration path into T3 missed setup by
 to the tile pins from 18 ps (FF) to 496 ps (SS) after the tile's mean
 arrival, inside the new budgets.
 
+The tile's Liberty views, by which the top times it, give each data input a
+``max_transition`` of 100 ps. Their setup constraints are written for that
+input transition and their hold constraints for an ideal edge, so that both
+bound flat timing at any transition up to the limit: at 100 ps the setup
+constraints are 29 ps above those at the ideal edge (slow view). Written at
+the ideal edge alone, the views read setup up to 40 ps better than flat
+timing where a top net reached the T3 pins with 318 ps of slew (R19).
+
 On ``probe_in`` the top spends 450 ps outside the pin, and the route from the
 top pin to the tile's south edge is given 250 ps. The tile sees 700 ps and
 keeps 300 ps for its input buffer and the setup of the sample register. The

@@ -9,14 +9,19 @@ set clk_period 1000
 
 source sdc/trg_top/clocks_ports.sdc
 
-# The tile's views time its inputs at the slew of the tile's own sign-off,
-# where a BUFx4 drives each input. In R19 a configuration net over a column
-# of tiles reached the T3 pins with 318 ps of slew (a BUFx3 on 71.8 fF), and
-# flat setup there read 15 to 40 ps below the top's own figure. Every repair
-# of the flow, from placement to the ECO, keeps the top's nets at 150 ps or
-# less, against the 320 ps of the sign-off limit. Set at global route only
-# (R20), the limit took that stage's repair 34.6 min for 4,042 buffers.
-set_max_transition 150 [current_design]
+# Slew limits of the flow. The tile's views state 150 ps at each data
+# input (their max_transition), the transition at which their constraints
+# are written; in R19 a configuration net reached the T3 pins with 318 ps
+# (a BUFx3 on 71.8 fF), and flat setup there read 15 to 40 ps below the
+# top's own figure. Every other net of the top is held to 250 ps, against
+# the 320 ps of the sign-off limit, which R19's routed top broke on 16 pins.
+# On the R20 top after its tree, global-route estimates put 10,108 pins over
+# 150 ps, 1,587 over 200 ps, 574 over 250 ps and 273 over 320 ps; a limit
+# of 150 ps on every net, set at global route, took that stage's repair
+# 34.6 min for 4,042 buffers, and the 4 to 8 violations that detailed
+# routing kept for 30 passes lay beside BUFx16f cells that it had put among
+# scan-enable pins.
+set_max_transition 250 [current_design]
 
 # ============================================================================
 # Test ports, clk
