@@ -221,13 +221,13 @@ typical-only model or on estimated power are estimates.
      - tile 58.9%; top 144,829.7 um2; skew 145.1 ps; 16 slew pins
      - r19_tile_signoff_top_route.rst
    * - R20
-     - 9f42fea, 1cefbce, 754ced3
+     - 9f42fea, 1cefbce, 754ced3, e274b56
      - tile, top
-     - global-route estimate compared with R19's extraction and the trim's layer values scaled to it; clock trim on the routed top by threshold flavor, tried on R19's routed top; SRAM grid vias; 150 ps slew limit; tile release run (SIGNOFF PASS); top rebuilt to detailed routing
+     - global-route estimate compared with R19's extraction and the trim's layer values scaled to it; clock trim on the routed top by threshold flavor, tried on R19's routed top; SRAM grid vias; slew limits and tile views bounded over input slew; tile release run (SIGNOFF PASS); top rebuilt to detailed routing, and again to global route
      - top +8.7 (global route); flat -41.6 (R19 netlists with the trim)
      - 0 (global route)
      - top +15.0 (global route); flat +2.1 (FF, R19 netlists with the trim)
      - 0
-     - top: 4 to 8 router violations from pass 5 to pass 35 (M3 spacing at VSS via stacks)
-     - skew on R19's routed top 145.1 to 59.5 ps (SS), 102.1 to 77.0 ps (FF) by 24 swaps; 4,042 slew buffers at global route
+     - top: 3 to 8 router violations from pass 5 to pass 47 (M3 spacing at VSS via stacks), stopped
+     - skew on R19's routed top 145.1 to 59.5 ps (SS), 102.1 to 77.0 ps (FF) by 24 swaps; 4,042 slew buffers at global route (365 with the second build's limits)
      - r20_top_clock_trim.rst

@@ -201,14 +201,89 @@ passes went as in R19, but from the fifth pass on a few violations stayed:
    * - 0 to 4
      - 11,304, 2,362, 2,013, 118, 21
      - 62.8 min
-   * - 5 to 35
-     - 22, then 4 to 8
-     - 95 min (guide passes 0.6 to 2.5 min, on one thread; stubborn-tile
+   * - 5 to 47
+     - 22, then 3 to 8
+     - 139 min (guide passes 0.6 to 2.5 min, on one thread; stubborn-tile
        passes 5.6 to 15.5 min)
 
 The ones left are Metal Spacing (and two end-of-line keep-outs) on M3
 between the VSS via stacks under the M7 straps and scan-enable nets
 (``net12169``, ``net12170``, ``net12195``, ``net12197``, ``net12509``,
 ``net7456``), each driven by a BUFx16f that the repair at 150 ps had put
-among the SE pins of 15 to 20 flops. The run reaches the router's pass
-limit (64) at about 01:15 unless the count falls to 0 before.
+among the SE pins of 15 to 20 flops. The count fell to 3 by pass 33 and
+stayed at 3 to 5 through pass 47, 3 h 22 min after routing began, where
+the run was stopped in favour of the build below; it did not reach the ECO
+stage.
+
+Slew limits and the tile's views
+--------------------------------
+
+The tile's views were written at an ideal input edge, so their setup
+constraints hold only for sharp edges at the tile pins. Written again from
+the R19 tile with a 100 ps transition at every data input, the slow view's
+setup constraints rise by 28.7 to 29.1 ps on all 176 constrained inputs;
+hold is left at the ideal edge, where it is largest. The views now carry
+setup at 100 ps, hold at the ideal edge, and a ``max_transition`` of 100 ps
+on each of the 180 data inputs, so that they bound flat timing for every
+transition that the top's repair and sign-off allow at a tile pin.
+
+For the rest of the top, the R20 top after its tree was timed on its global
+routes, without a flow limit, against four limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - 120 ps
+     - 150 ps
+     - 200 ps
+     - 250 ps
+     - 320 ps (sign-off)
+   * - Pins over it
+     - 18,664
+     - 10,108
+     - 1,587
+     - 574
+     - 273
+
+At 150 ps the scan-enable and scan-input pins made 3,049 of the 10,108.
+The flow's limit for nets that do not reach a tile is 250 ps, set in the
+flow's SDC so that placement's repair takes the long nets first.
+
+Top build on the new views and limits
+-------------------------------------
+
+A second top was built from synthesis in a scratch folder on the tile views
+of the section above (the R19 tile's database, written again) and the
+250 ps flow limit, to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 150 ps at global route only
+     - 250 ps from placement, 100 ps at tile pins
+   * - Repair in placement
+     - 162 buffers in 72 nets (R19)
+     - 329 buffers in 143 nets, 8 s
+   * - Repair at global route
+     - 4,042 buffers in 1,841 nets, 34.6 min
+     - 365 buffers in 210 nets, 58 s
+   * - Setup at global route (SS)
+     - +8.7 ps
+     - 0.0 ps after repair (16 endpoints repaired, ``u_tile7/probe_in[58]``)
+   * - Hold buffers at global route
+     - 664
+     - 467
+   * - Trim, last round: top registers
+     - 475.7 to 532.6 ps
+     - 491.0 to 567.7 ps
+   * - Tile registers, SRAM pins
+     - 479.6 to 500.0 ps, 479.7 to 505.6 ps
+     - 493.3 to 522.4 ps, 496.0 to 519.1 ps
+
+The probe inputs now carry the views' 29 ps of extra setup and are the
+worst setup endpoints at global route. The global-route stage took 6 min
+in all. This top's detailed routing, final stage and ECO with the clock
+trim were started on 14 threads and had not finished at the landing; no
+figure of it after global route is in this record.

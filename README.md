@@ -24,10 +24,14 @@ on the routed, extracted top that swaps clock buffers between threshold
 flavors without changing a wire: on R19's routed top it gave 59.5 ps at SS
 and 77.0 ps at FF. The SRAM grid's vias, the supply pins and a 150 ps slew
 limit against the flat setup miss into T3 are mended in the flow. The R20
-top was rebuilt with all of these, but its detailed routing stayed at 4 to
-8 violations on M3 beside the VSS via stacks from its fifth pass on, so the
-new top has not yet reached the ECO or sign-off. Every open item stands in
-`signoff/pending`.
+top was rebuilt with these, but its detailed routing kept 3 to 8
+violations on M3 beside the VSS via stacks from its fifth to its 47th pass.
+The tile's views now bound flat timing over the input slew that the top
+may bring (setup at 100 ps, hold at an ideal edge, 100 ps limit at each
+tile input), and the top's other nets are held to 250 ps from placement on;
+a top built so reached global route with 365 repair buffers instead of
+4,042 (R20). No R20 top has reached the ECO or sign-off. Every open item
+stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
@@ -116,9 +120,10 @@ extraction in a session of its own its router behaves as a plain re-route,
 but that stage has not yet been through the top's sign-off. In an empty
 build folder, `make signoff` stopped at once on the ECO stage's hash, which
 read the routed database before it existed; the hash now waits for it
-(R20). The R20 top's repair at global route took 34.6 min under the new
-slew limit, which now applies from placement on, and its detailed routing
-spent 95 min after its fifth pass on 4 to 8 violations (R20).
+(R20). The first R20 top's repair at global route took 34.6 min under a
+150 ps slew limit on every net, and its detailed routing spent 139 min
+after its fifth pass on 3 to 8 violations; with the limits of the second
+build, that repair took 58 s (R20).
 
 ## Layout of the repository
 
