@@ -109,6 +109,12 @@ spread shrinks. Tried on R19's routed top and sign-off extraction:
      - 77.0 ps
      - 77.0 ps
 
+A trim on both corners at once was tried: with SS and FF loaded in one
+session, report_arrival for the SS scene put the same top's representative
+sinks over 176.2 ps instead of 145.1 ps, so the corners mix as in the
+known trap for timing views, and the trim stays in a session of one corner
+(SS), with FF checked in a session of its own.
+
 The swaps slow the register tree's delay chain (three buffers to RVT), the
 scan latch branches and one SRAM half-bank, and speed the branches to T0 and
 T3 (SLVT). Timed flat with the 24 swaps, R19's netlists read hold +2.1 ps at

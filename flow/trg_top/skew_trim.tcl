@@ -17,7 +17,9 @@
 # registers and the SRAM clock pins agree. A flavor swap keeps the cell's
 # layout, so the routed wires and their parasitics stay as they are. On
 # R19's routed top, 24 swaps took the spread from 145.1 to 59.5 ps at SS,
-# and from 102.1 to 77.0 ps at FF (check mode).
+# and from 102.1 to 77.0 ps at FF (check mode). Each session loads one
+# corner: with SS and FF loaded together, the SS arrivals of the same top
+# spread over 176.2 ps instead of 145.1 ps (R20).
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
