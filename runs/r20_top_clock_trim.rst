@@ -293,3 +293,39 @@ worst setup endpoints at global route. The global-route stage took 6 min
 in all. This top's detailed routing, final stage and ECO with the clock
 trim were started on 14 threads and had not finished at the landing; no
 figure of it after global route is in this record.
+
+Via stacks under the M7 straps
+------------------------------
+
+The top grid joins the M2 rails to the M7 straps by a stack in every row
+under every strap. At seven cuts its M3 pads are 486 nm wide (VIA23) and its
+M4 pads 508 nm (VIA34), so each strap closes about 14 M3 tracks at every
+rail, where the routing violations above stayed. The grid was built again
+on the second top's placed database with at most three cuts a row, and
+timed for routing capacity and for static drop with the project's own
+script (bumps as sources, peak load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seven cuts
+     - Three cuts
+   * - M3 pad of the M2 to M3 via
+     - 486 x 28 nm
+     - 174 x 28 nm
+   * - M3 capacity at global route (after blockages)
+     - 1,136,209
+     - 1,268,197 (+11.6%)
+   * - M3 usage at global route
+     - 20.5%
+     - 19.2%
+   * - Static drop, VDD (VSS), of 0.70 V
+     - 1.66% (1.05%)
+     - 1.67% (1.06%)
+
+The M5 pad of the new stack is 180 nm, an odd multiple of 12 nm but no
+multiple of 24 nm. The same script on R19's placed top, with the older SRAM
+grid, read 1.65% (1.05%), so the SRAM grid's change leaves the drop as it
+was. The top grid now uses three cuts; whether that ends the routing tail
+is not yet shown.

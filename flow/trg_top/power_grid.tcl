@@ -35,9 +35,15 @@ add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $o
   -starts_with GROUND -extend_to_boundary
 
 # Default via arrays break the V6 spacing rule in stacks through M6, and
-# the layout's wire check between M8 and M9
+# the layout's wire check between M8 and M9. The stacks from the M2 rails
+# to the M7 straps stand in every row under every strap; with seven cuts
+# their M3 pads were 486 nm wide, and the violations that detailed routing
+# kept from its fifth to its 47th pass lay on M3 beside them (R20). Three cuts leave 174 nm
+# pads: global route then counts 11.6% more M3 capacity, and the static
+# drop at the placed top goes from 1.66% to 1.67% (VDD) and 1.05% to 1.06%
+# (VSS) of 0.70 V (R20).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 3
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
