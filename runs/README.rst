@@ -221,7 +221,7 @@ typical-only model or on estimated power are estimates.
      - tile 58.9%; top 144,829.7 um2; skew 145.1 ps; 16 slew pins
      - r19_tile_signoff_top_route.rst
    * - R20
-     - 9f42fea, 1cefbce, 754ced3, e274b56
+     - 9f42fea, 1cefbce, 754ced3, e274b56, ea3c308
      - tile, top
      - global-route estimate compared with R19's extraction and the trim's layer values scaled to it; clock trim on the routed top by threshold flavor, tried on R19's routed top; SRAM grid vias; slew limits and tile views bounded over input slew; tile release run (SIGNOFF PASS); top rebuilt to detailed routing, and again to global route
      - top +8.7 (global route); flat -41.6 (R19 netlists with the trim)

@@ -25,7 +25,9 @@ flavors without changing a wire: on R19's routed top it gave 59.5 ps at SS
 and 77.0 ps at FF. The SRAM grid's vias, the supply pins and a 150 ps slew
 limit against the flat setup miss into T3 are mended in the flow. The R20
 top was rebuilt with these, but its detailed routing kept 3 to 8
-violations on M3 beside the VSS via stacks from its fifth to its 47th pass.
+violations on M3 beside the VSS via stacks from its fifth to its 47th pass;
+those stacks now take three cuts instead of seven, which frees 11.6% of
+M3 at global route.
 The tile's views now bound flat timing over the input slew that the top
 may bring (setup at 100 ps, hold at an ideal edge, 100 ps limit at each
 tile input), and the top's other nets are held to 250 ps from placement on;
