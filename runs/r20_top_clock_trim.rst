@@ -2,10 +2,15 @@
 R20 Top clock trim on the routed top, calibrated estimates, SRAM grid vias
 ==========================================================================
 
-The top was rebuilt from synthesis on the R19 tile (unchanged, SIGNOFF PASS)
-with four changes, each drawn from R19's routed and extracted top, and taken
-through routing, the clock trim, the ECO, its sign-off run and the project's
-checks in one ``scripts/signoff_all.sh --from top-gds`` run.
+R19's routed and extracted top was read against the estimates that had
+balanced its clock, and a clock trim on the routed top was built and tried
+on it. The top was then rebuilt from synthesis on the R19 tile (unchanged,
+SIGNOFF PASS) with the trim, the calibrated estimate, the SRAM grid's vias
+and a 150 ps slew limit, through ``scripts/signoff_all.sh --from top-gds``;
+its detailed routing did not converge and was stopped. A second top, on
+tile views written again for the input slew and with milder limits, was
+built to global route and started into routing. The tile passed its
+release run.
 
 Estimate against extraction
 ---------------------------
@@ -111,19 +116,20 @@ spread shrinks. Tried on R19's routed top and sign-off extraction:
 
 A trim on both corners at once was tried: with SS and FF loaded in one
 session, report_arrival for the SS scene put the same top's representative
-sinks over 176.2 ps instead of 145.1 ps, so the corners mix as in the
-known trap for timing views, and the trim stays in a session of one corner
-(SS), with FF checked in a session of its own.
+sinks over 176.2 ps instead of 145.1 ps. The corners mix in such a session,
+so the trim stays in a session of one corner (SS), with FF checked in a
+session of its own.
 
 The swaps slow the register tree's delay chain (three buffers to RVT), the
 scan latch branches and one SRAM half-bank, and speed the branches to T0 and
 T3 (SLVT). Timed flat with the 24 swaps, R19's netlists read hold +2.1 ps at
 FF (was -3.3 ps) and setup -41.6 ps at SS (was -14.5 ps), on the same
 configuration path into T3: ``place6661`` (BUFx3) drove 71.8 fF with 318 ps
-of slew, and the wire to the tile pin took 317.6 ps. The tile's views time
-its inputs at the slew of its own sign-off (a BUFx4 driver), so the top's
-figure for that path was 15 to 40 ps better than the flat one. Repair after
-global routing and the ECO now hold the top's nets to 150 ps of slew.
+of slew, and the wire to the tile pin took 317.6 ps. The tile's views were
+written at an ideal input edge, so the top's own sign-off, which met setup,
+read that path at least 14.5 ps better than flat timing. The first R20 top
+held every top net to 150 ps of slew at global route; the second took the
+limits and views of the section on slew limits below.
 
 SRAM macro grid
 ---------------
@@ -164,7 +170,7 @@ figures that R19's sign-off run recorded in ``runs/signoff.csv``:
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS trg_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-It ran on one core beside the top's detailed routing (1 h 19 min).
+It ran on one core beside the top's detailed routing (about 1 h 20 min).
 
 Top build
 ---------
@@ -189,13 +195,13 @@ values, gave:
      - 479.6 to 500.0 ps
      - 479.7 to 505.6 ps
 
-The repair after global routing at 150 ps of slew found 1,964 nets over
-its target (120 ps with the flow's 20% margin), inserted 4,042 buffers in
+The repair after global routing at 150 ps of slew found 1,964 slew
+violations against its target (120 ps with the flow's 20% margin), inserted 4,042 buffers in
 1,841 nets and resized 773 cells, and took 34.6 min (43 s in R19). Hold
 repair then inserted 664 buffers (541 endpoints) and left setup +8.7 ps
 and hold +15.0 ps at global route.
 
-Detailed routing of the top ran on 14 threads from 20:59. Its first
+Detailed routing of the top ran on 14 threads. Its first
 passes went as in R19, but from the fifth pass on a few violations stayed:
 
 .. list-table::
@@ -215,8 +221,8 @@ passes went as in R19, but from the fifth pass on a few violations stayed:
 The ones left are Metal Spacing (and two end-of-line keep-outs) on M3
 between the VSS via stacks under the M7 straps and scan-enable nets
 (``net12169``, ``net12170``, ``net12195``, ``net12197``, ``net12509``,
-``net7456``), each driven by a BUFx16f that the repair at 150 ps had put
-among the SE pins of 15 to 20 flops. The count fell to 3 by pass 33 and
+``net7456``), five of them driven by a BUFx16f that the repair at 150 ps
+had put among the SE pins of 15 to 20 flops, the sixth feeding one. The count fell to 3 by pass 33 and
 stayed at 3 to 5 through pass 47, 3 h 22 min after routing began, where
 the run was stopped in favour of the build below; it did not reach the ECO
 stage.
@@ -234,7 +240,7 @@ on each of the 180 data inputs, so that they bound flat timing for every
 transition that the top's repair and sign-off allow at a tile pin.
 
 For the rest of the top, the R20 top after its tree was timed on its global
-routes, without a flow limit, against four limits:
+routes, without a flow limit, against five limits:
 
 .. list-table::
    :header-rows: 1
