@@ -335,3 +335,17 @@ multiple of 24 nm. The same script on R19's placed top, with the older SRAM
 grid, read 1.65% (1.05%), so the SRAM grid's change leaves the drop as it
 was. The top grid now uses three cuts; whether that ends the routing tail
 is not yet shown.
+
+Weaknesses
+----------
+
+- The trim on the routed top works at SS alone; FF is only checked, and on
+  R19's top it stayed at 77.0 ps, with T3 latest.
+- The layer scaling of the trim before routing was fitted on R19's top and
+  its routes; it is not refitted when the design changes.
+- The tile's views now read setup 29 ps above the ideal edge at every data
+  input, also where the top brings a sharper edge, so top paths into the
+  tiles carry that pessimism (the probe inputs were the worst setup
+  endpoints of the second top at global route).
+- The library reading of ``skew_trim.tcl`` repeats that of the project's
+  skew check (``duplicates`` lists the pair).
