@@ -333,8 +333,11 @@ script (bumps as sources, peak load):
 The M5 pad of the new stack is 180 nm, an odd multiple of 12 nm but no
 multiple of 24 nm. The same script on R19's placed top, with the older SRAM
 grid, read 1.65% (1.05%), so the SRAM grid's change leaves the drop as it
-was. The top grid now uses three cuts; whether that ends the routing tail
-is not yet shown.
+was. The second top, routed with the seven-cut stacks and without the 150 ps
+repair buffers, stood at 15 violations after its fifth and sixth passes,
+all on M3 and all against VSS (9 spacing, 6 shorts), so the tail does not
+come from those buffers alone. The top grid now uses three cuts; whether
+that ends the routing tail is not yet shown.
 
 Weaknesses
 ----------
