@@ -352,3 +352,42 @@ Weaknesses
   endpoints of the second top at global route).
 - The library reading of ``skew_trim.tcl`` repeats that of the project's
   skew check (``duplicates`` lists the pair).
+
+Third top: three-cut stacks
+---------------------------
+
+After the landing's commits, a third top was built from synthesis in a
+scratch folder on the committed flow (three-cut stacks, the new tile views,
+the 250 ps limit), and ran through routing, the clock trim and into the
+ECO's routing before the session ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First top (seven cuts, 150 ps)
+     - Second top (seven cuts)
+     - Third top (three cuts)
+   * - Router violations, passes 0 to 4
+     - 11,304, 2,362, 2,013, 118, 21
+     - 10,969, 2,226, 1,865, 134, 27
+     - 8,603, 784, 462, 1, 0
+   * - Detailed routing
+     - stopped after 3 h 22 min
+     - stopped
+     - 0 violations in 46 min 15 s
+   * - Skew at SS, routed and trimmed
+     -
+     -
+     - 135.0 to 77.2 ps (17 swaps)
+   * - Skew at FF, same swaps
+     -
+     -
+     - 84.3 to 70.7 ps
+
+On the extracted routed top, with both corners, the ECO read setup +0.7 ps
+and hold +7.4 ps before the swaps, +6.0 ps and +8.6 ps after them, and 38
+slew violations; its repair added 179 cells and left 376 nets to route.
+Its routing, final stage and sign-off did not run in the session. The
+trim stopped at 77.2 ps at SS because the latest sinks, top registers at
+571.7 ps, have no faster flavor left on their path.

@@ -32,7 +32,7 @@ The tile's views now bound flat timing over the input slew that the top
 may bring (setup at 100 ps, hold at an ideal edge, 100 ps limit at each
 tile input), and the top's other nets are held to 250 ps from placement on;
 a top built so reached global route with 365 repair buffers instead of
-4,042 (R20). No R20 top has reached the ECO or sign-off. Every open item
+4,042, and a third, with the three-cut stacks, routed to 0 violations in 46 min and trimmed its clock to 77.2 ps at SS and 70.7 ps at FF (R20). No R20 top has reached sign-off. Every open item
 stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
