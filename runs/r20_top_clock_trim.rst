@@ -389,5 +389,6 @@ On the extracted routed top, with both corners, the ECO read setup +0.7 ps
 and hold +7.4 ps before the swaps, +6.0 ps and +8.6 ps after them, and 38
 slew violations; its repair added 179 cells and left 376 nets to route.
 Its routing, final stage and sign-off did not run in the session. The
-trim stopped at 77.2 ps at SS because the latest sinks, top registers at
-571.7 ps, have no faster flavor left on their path.
+trim stopped at 77.2 ps at SS, above its 60 ps target, with the top's
+registers latest (571.7 ps); why no further swap was taken was not yet
+examined.
