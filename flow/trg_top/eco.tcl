@@ -279,8 +279,12 @@ check_placement -verbose
 # ============================================================================
 
 # Nets whose pins changed or moved lose their wires and are routed again.
-# Every other net keeps its wires and loses its guides, so that the router
-# takes it as fixed and routes the changed nets alone.
+# Every other net keeps its wires and its guides from the routed database.
+# With the guides cleared, the router took those nets as fixed and could not
+# move them away from the new cells: the third R20 top's ECO (376 nets)
+# stood at 4,866, 625, 601, 596 and 596 violations in its first five passes.
+# With guides the router may move them within their guides, as in the
+# routing stage.
 set touched [dict create]
 dict for {name pins} [net_signatures $block] {
     if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} {
@@ -303,14 +307,19 @@ timed grt_end {
 
 set guided 0
 foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} {
+    if {[llength [$net getGuides]]} {
         incr guided
-    } else {
-        $net clearGuides
+    } elseif {[dict exists $touched [$net getName]]} {
+        utl::error FLW 989 "ECO: edited net [$net getName] has no guide after global routing"
     }
 }
 puts "ECO nets with guides $guided"
 
+# The routing stage reached 0 violations within seven passes on both
+# levels. An ECO route that has not converged by pass 16 stops, and the
+# stage fails below, rather than run the 64 passes of the routing stage
+# (about 12 min a pass on the top).
+set end_iteration 16
 set violations 0
 if {[dict size $touched] > 0} {
     # The router can stop on a pin without access point (DRT-1231) on a net
@@ -320,7 +329,8 @@ if {[dict size $touched] > 0} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         timed detailed_route {
-            set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+            set failed [catch {detailed_route -output_drc $drc_report -verbose 1 \
+                                   -droute_end_iter $end_iteration} message]
         }
         set output [utl::teeStringEnd]
         if {!$failed} {
