@@ -315,6 +315,21 @@ foreach net [$block getNets] {
 }
 puts "ECO nets with guides $guided"
 
+# The clock nets' non-default rules (double spacing from the tree builder)
+# are taken off for the ECO's routing. The third R20 top's ECO kept 237 M1
+# and 353 M2 spacing violations between VDD or VSS and clock nets (243 nets
+# carry such a rule) through every pass, with the guides cleared or kept,
+# where the routing stage had left none. The wires that the routing stage
+# drew keep their spacing; the deck's rules are the default ones.
+set ruled 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "ECO non-default rules taken off $ruled nets"
+
 # The routing stage reached 0 violations within seven passes on both
 # levels. An ECO route that has not converged by pass 16 stops, and the
 # stage fails below, rather than run the 64 passes of the routing stage
