@@ -176,11 +176,17 @@ timed grt_start {
 }
 
 # An edited net loses its extracted parasitics and is timed with estimated
-# wires until the next extraction.
-timed repair_design {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-}
-# Slew that repair_design leaves. In R19 it stood at the placement buffers
+# wires until the next extraction. The estimate (0.173 fF/um) is close to
+# the routed top's median (0.162 fF/um over the HPWL of 2,804 two-pin nets
+# over 20 um), but not on every net: on the third R20 top, repair_design
+# split four 91 um probe nets (0.33 fF/um, 5.1 kOhm) with a BUFx2 beside
+# the driver, which the extraction after routing put at 339 to 346 ps at
+# SS, over the sign-off limit of 320 ps. The slew repair below therefore
+# runs first and keeps each violating net's wires, resizing its driver or
+# putting a strong buffer at the driver's pin; repair_design then sees
+# only what is left.
+#
+# Slew on the extracted top. In R19 it stood at the placement buffers
 # of configuration nets that run over a column of tiles (279 um, four loads,
 # up to 354 ps at the driver), where repair_design finds no room to buffer,
 # and on the tiles' cfg_rdata outputs, which drive 90 um of top wire to the
@@ -237,6 +243,10 @@ timed repair_slew {
         incr index
     }
     global_connect
+}
+
+timed repair_design {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
 timed repair_timing {
