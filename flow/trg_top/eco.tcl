@@ -2,11 +2,20 @@
 # eco.tcl  Timing and electrical repair on the routed top
 # ============================================================================
 
-# The repair keeps the flow's hold margin and a smaller slew reserve than
-# before routing, since its wires are final
-set hold_margin 15
-set slew_margin 10
-set cap_margin  10
+# The repair keeps the flow's hold margin. Setup is repaired to 20 ps: on
+# the third R20 top the ECO's view (both corners in one session, flow
+# constraints) read 11.1 ps after routing where sign-off read 0.4 ps, and
+# flat timing reads the input budgets that are referenced at gated
+# registers 8.8 ps later than sign-off (cfg_rsp_ready: +6.4 ps at sign-off,
+# -2.4 ps flat). 18 endpoints of func at SS were under 20 ps at sign-off.
+# Slew and capacitance are repaired at the flow's limits without a further
+# margin: the slew repair below works on the extraction, and repair_design
+# estimates each net that it edits with wire-load models (EST-0027), which
+# put a weak buffer on long nets (see below).
+set hold_margin  15
+set setup_margin 20
+set slew_margin  0
+set cap_margin   0
 
 proc timed {name body} {
     set start [clock milliseconds]
@@ -176,15 +185,13 @@ timed grt_start {
 }
 
 # An edited net loses its extracted parasitics and is timed with estimated
-# wires until the next extraction. The estimate (0.173 fF/um) is close to
-# the routed top's median (0.162 fF/um over the HPWL of 2,804 two-pin nets
-# over 20 um), but not on every net: on the third R20 top, repair_design
-# split four 91 um probe nets (0.33 fF/um, 5.1 kOhm) with a BUFx2 beside
-# the driver, which the extraction after routing put at 339 to 346 ps at
-# SS, over the sign-off limit of 320 ps. The slew repair below therefore
-# runs first and keeps each violating net's wires, resizing its driver or
-# putting a strong buffer at the driver's pin; repair_design then sees
-# only what is left.
+# wires until the next extraction; repair_design here falls back to
+# wire-load models (EST-0027). On the third R20 top it split four 91 um
+# probe nets (30 fF, 5.1 kOhm) with a BUFx2 beside the driver, which the
+# extraction after routing put at 339 to 346 ps at SS, over the sign-off
+# limit of 320 ps. The slew repair below therefore runs first and keeps
+# each violating net's wires, resizing its driver or putting a strong
+# buffer at the driver's pin; repair_design then sees only what is left.
 #
 # Slew on the extracted top. In R19 it stood at the placement buffers
 # of configuration nets that run over a column of tiles (279 um, four loads,
@@ -250,7 +257,7 @@ timed repair_design {
 }
 
 timed repair_timing {
-    repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 }
 
 report_figures repaired
