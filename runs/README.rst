@@ -231,3 +231,14 @@ typical-only model or on estimated power are estimates.
      - top: 3 to 8 router violations from pass 5 to pass 47 (M3 spacing at VSS via stacks), stopped
      - skew on R19's routed top 145.1 to 59.5 ps (SS), 102.1 to 77.0 ps (FF) by 24 swaps; 4,042 slew buffers at global route (365 with the second build's limits)
      - r20_top_clock_trim.rst
+   * - R21
+     - 4abe59a, 23db2e4, 067270f, 7d44275
+     - top (tile rebuilt)
+     - ECO routing on the routed top converged once the clock nets' non-default rule was taken off (0 violations in four passes); top with that ECO through sign-off (SIGNOFF FAIL: electrical, and the scratch configuration's record), flat timing in func and skew; tile rebuilt from clean checkouts (SIGNOFF PASS)
+     - top +0.4 (sign-off); flat -2.4 (func, SS)
+     - -
+     - flat +2.2 (FF); ECO view +15.0 (7d44275)
+     - 0
+     - top: ECO 3,358, 28, 12, 0 by pass; sign-off drc PASS
+     - skew 76.9 ps (SS), 70.3 ps (FF); 4 slew pins, worst 0.346 ns
+     - r21_top_eco_route.rst
