@@ -13,27 +13,24 @@ registers in `doc/interface.rst`.
 
 **Status: not signed off.** The tile `trg_tile` gives SIGNOFF PASS at the
 locked outline of 85.05 um square (7,233.5 um2, 58.9% routed): setup
-+3.7 ps at SS and hold +1.5 ps at FF (R19), and passes the release bars
-against its recorded figures (R20). The top `trg_top` is not signed off.
-Its R19 sign-off, on the routed database before the ECO, failed on slew,
-hold at FF, supply pins of kept clock buffers, IR and 84 M5.W.3 markers,
-and its clock spread 145.1 ps at SS over top, tiles and SRAM pins. R20
-traced the spread to the global-route estimate, which put 30 to 40% more
-capacitance on the clock nets than extraction found, and added a clock trim
-on the routed, extracted top that swaps clock buffers between threshold
-flavors without changing a wire: on R19's routed top it gave 59.5 ps at SS
-and 77.0 ps at FF. The SRAM grid's vias, the supply pins and a 150 ps slew
-limit against the flat setup miss into T3 are mended in the flow. The R20
-top was rebuilt with these, but its detailed routing kept 3 to 8
-violations on M3 beside the VSS via stacks from its fifth to its 47th pass;
-those stacks now take three cuts instead of seven, which frees 11.6% of
-M3 at global route.
-The tile's views now bound flat timing over the input slew that the top
-may bring (setup at 100 ps, hold at an ideal edge, 100 ps limit at each
-tile input), and the top's other nets are held to 250 ps from placement on;
-a top built so reached global route with 365 repair buffers instead of
-4,042, and a third, with the three-cut stacks, routed to 0 violations in 46 min and trimmed its clock to 77.2 ps at SS and 70.7 ps at FF (R20). No R20 top has reached sign-off. Every open item
-stands in `signoff/pending`.
++3.7 ps at SS and hold +1.5 ps at FF (R19, rebuilt from clean checkouts
+with the same figures in R21), and passes the release bars against its
+recorded figures (R20). The top `trg_top` is not signed off. Its latest
+sign-off (R21), on a top built from synthesis on the committed flow with
+the ECO stage of 23db2e4, passed slack (setup +0.4 ps at SS), grid, IR,
+DRC, LVS, gate-level simulation, clocks and levels, and failed four slew
+pins at SS (worst 0.346 ns against 0.32 ns) on nets that the ECO's
+`repair_design` had buffered on wire-load estimates. Flat timing on that
+top missed setup by 2.4 ps in func at SS (an input budget that counts from
+a gated register's clock pin, which flat timing reads 8.8 ps later than
+sign-off), and its clock spread 76.9 ps at SS and 70.3 ps at FF over top,
+tiles and SRAM pins. The ECO stage now repairs slew on the extraction
+before `repair_design` and setup to a 20 ps margin (067270f, 7d44275); its
+routing on that top closed to 0 violations in 15 min, but it has not yet
+been through sign-off, and no `make signoff` from a clean checkout has yet
+reached the top's sign-off. Every open item stands in `signoff/pending`;
+the electrical row was taken off with the fix above, so the next top
+sign-off shows whether it holds.
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
@@ -56,8 +53,8 @@ figures. Each figure names the run that made it (records in `runs/`).
 | Probe bits per cycle | 1,024 | 1,024 (testbench workload) | R06 |
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile sign-off: setup +3.7 ps, hold +1.5 ps (FF), release bars passed (R20); top sign-off before the ECO: setup met (0 ps on a borrowing latch), hold -11.6 ps at FF (probe inputs into T3, 41 endpoints) | R19, R20 |
-| Flat timing, every mode | setup and hold met at SS and FF | setup -14.5 ps at SS (config path into T3, a 318 ps slew at the tile pin), scan_shift met; hold -3.3 ps at FF (probe input into T3); with R20's clock trim on the same netlists, setup -41.6 ps and hold +2.1 ps (func) | R19, R20 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile sign-off: setup +3.7 ps, hold +1.5 ps (FF), release bars passed (R20); top sign-off with the ECO of 23db2e4: slack check passed, setup +0.4 ps at SS (`probe_in[952]` into T7), 18 endpoints under 20 ps | R19, R20, R21 |
+| Flat timing, every mode | setup and hold met at SS and FF | func only, on R21's top: setup -2.4 ps at SS (`cfg_rsp_ready` into `u_trg_cfg`), +153.7 ps at FF, hold +2.2 ps at FF; the other modes were not run on that top (scan_shift met on R19's) | R19, R21 |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
 | Top size | about 12,000 cells | 19,581 logic cells placed (flow count) | R04 |
@@ -66,9 +63,9 @@ figures. Each figure names the run that made it (records in `runs/`).
 | Die area (locked goals) | tile at most 7,240 um2, top at most 145,000 um2 | tile 7,233.5 um2, top 144,829.7 um2 (both in sign-off) | R19 |
 | Channels between tiles | at most 12 um | 8 um | R04 |
 | SLVT share | at most 35% per level | tile 7.7% of cells (4.5% of area), top 5.3% (4.0%), both routed | R19 |
-| Static IR drop, top share | 1.9% at peak | not counted in R19 (175 clock buffers without supply nets); VDD 0.75%, VSS 0.86% on the previous top (bump sources) | R17 |
+| Static IR drop, top share | 1.9% at peak | ir check passed in R21's top sign-off (figure not carried into its record); VDD 0.75%, VSS 0.86% on the R17 top (bump sources) | R17, R21 |
 | Static IR drop, tile share | 0.5% at peak | 0.19% (tile sign-off, fed over its top straps) | R19 |
-| Clock skew | at most 100 ps over tiles and top | tile 29.5 ps at SS (sign-off); 145.1 ps at SS and 102.1 ps at FF over tiles, top and SRAM pins on R19's routed top, 59.5 ps and 77.0 ps after the clock trim on that database (trial, not signed off) | R19, R20 |
+| Clock skew | at most 100 ps over tiles and top | tile 29.5 ps at SS (sign-off); 76.9 ps at SS and 70.3 ps at FF over tiles, top and SRAM pins on R21's routed top with the clock trim (top not signed off) | R19, R21 |
 | Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the routed netlists | R13, R17 |
 | MBIST on all 16 macros | pass through the TAP | passes on the routed netlists, finds a fault put in one SRAM, and reports the lower of two SRAMs that fail in one read | R19 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 30 of 30 and 19 of 20 | R18 |
