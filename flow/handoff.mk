@@ -223,11 +223,15 @@ $(HANDOFF_TOP)_chains.txt: $(HANDOFF_WORK)/chains.hash $(if $(HANDOFF_TILE),$(HA
 # ============================================================================
 
 # Views by name within the folder, sources by path from it, so that
-# 'sha256sum -c MANIFEST' in the folder checks both
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS)
+# 'sha256sum -c MANIFEST' in the folder checks both. The manifest is written
+# again on every call, so that it names the commit of the checkout.
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) FORCE
 	@sources=$$(realpath -s --relative-to=$(HANDOFF_DIR) --relative-base=$(CURDIR) $(HANDOFF_SOURCES)) || exit 1; \
+	commit=$$(git rev-parse HEAD 2>/dev/null) || commit=unknown; \
+	if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then commit="$$commit, with uncommitted changes"; fi; \
 	( \
 	  echo "# $(HANDOFF_DESIGN) hand-off views, SHA-256"; \
+	  echo "# Checkout at commit $$commit"; \
 	  echo "# Parasitics come from the platform's one RC rule file, so each level has one SPEF for every corner."; \
 	  echo "# $(HANDOFF_LIB_NOTE)."; \
 	  $(if $(HANDOFF_GDS_ABSTRACT),echo "# $(HANDOFF_GDS_ABSTRACT) has no GDS on the build machine and stays an empty cell in $(HANDOFF_DESIGN).gds.";) \

@@ -69,6 +69,28 @@ puts $stream "hold_wns_ps   [format %.1f $hold_wns]"
 puts $stream "hold_tns_ps   [format %.1f $hold_tns]"
 close $stream
 
+# The port budgets count from the register clock pin nearest the mean
+# arrival over every register of the flat design, tiles included; sign-off
+# of the top alone takes the mean over the top's own registers
+set stream [open $report a]
+lassign [::clock_arrival::measure clk] name pins means
+dict for {corner mean} $means {
+  puts $stream "clk_mean_ps   [format %.1f [sta::time_sta_ui $mean]] over [dict size $pins] register clock pins"
+}
+set by_name {}
+dict for {pin corners} $pins {
+  dict set by_name [sta::get_full_name $pin] [dict values $corners]
+}
+foreach key [lsort [array names ::clock_arrival::chosen clk,*]] {
+  set label [lindex [split $key ,] 1]
+  if {![dict exists $by_name $label]} {
+    puts stderr "flat_timing: reference pin $label has no measured arrival"
+    exit 1
+  }
+  puts $stream "reference     $label at [format %.1f [sta::time_sta_ui [lindex [dict get $by_name $label] 0]]] ps"
+}
+close $stream
+
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report

@@ -4,6 +4,14 @@
 
 # A driver without parasitics is accepted only where its net has no wire,
 # as at the outputs of the tree's dummy loads
+proc find_term {block name} {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        set term [$block findITerm $name]
+    }
+    return $term
+}
+
 proc check_annotation {block} {
     sta::with_output_to_variable report {
         report_parasitic_annotation -report_unannotated
@@ -13,10 +21,12 @@ proc check_annotation {block} {
         if {![regexp {^ (\S+)$} $line -> name]} {
             continue
         }
-        set name [string map {\\ ""} $name]
-        set term [$block findBTerm $name]
+        # The timer escapes brackets in the names that the netlist gave.
+        # A cell that the repair cloned or added keeps the escapes in its
+        # database name, so the name is looked up as reported first.
+        set term [find_term $block $name]
         if {$term eq "NULL"} {
-            set term [$block findITerm $name]
+            set term [find_term $block [string map {\\ ""} $name]]
         }
         if {$term eq "NULL"} {
             error "unannotated driver $name is not in the database"
