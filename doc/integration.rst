@@ -143,15 +143,17 @@ The insertion delay from the ``clk`` pin is listed below, at SS and FF.
 =============================  ===================  ===================
 Sinks                          SS (late)            FF (late)
 =============================  ===================  ===================
-Top registers and latches      404.7 to 531.8 ps    265.6 to 327.2 ps
-Tile registers                 476.4 to 549.8 ps    296.9 to 367.7 ps
-SRAM clock pins                434.3 to 496.3 ps    269.9 to 304.7 ps
+Top registers and latches      494.5 to 571.7 ps    292.7 to 360.6 ps
+Tile registers                 494.5 to 563.5 ps    307.2 to 357.2 ps
+SRAM clock pins                500.4 to 527.3 ps    290.1 to 311.8 ps
+All sinks                      494.5 to 571.7 ps    290.1 to 360.6 ps
 =============================  ===================  ===================
 
-These figures come from the routed top of run R19 and its extracted
-parasitics, which is not signed off. Its spread of 145.1 ps at SS is over
-the 100 ps of the specification, so the figures will change with the
-signed-off database.
+These figures come from the signed-off databases of run R22 (commit
+262b04d) and their extracted parasitics, timed flat with every tile copy.
+The spread over all 47,131 sinks is 77.2 ps at SS and 70.5 ps at FF. The
+slow timing model of the hand-off views gives the clock's insertion delay
+to the block's registers as 533.2 ps.
 
 ``tap_tck`` clocks the TAP alone, with a period of at least 20 ns.
 

@@ -453,11 +453,11 @@ A TAP reset stops it at the third edge (section 2.4). A request seen while
 5 Results
 =========
 
-The scan shift and the MBIST runs were made on the routed netlists of run
-R19: the tile's, which gives SIGNOFF PASS, and the top's before its ECO
-stage, which is not signed off. Both netlists were read into Verilator with
-the cells' Liberty models, and every run was driven from the ports and the
-TAP. The results are listed below.
+The scan shift and the MBIST runs were made by ``make scan-sim`` on the
+signed-off netlists of run R22 (commit 262b04d), in the ``make signoff``
+that gave SIGNOFF PASS on both levels. Both netlists were read into
+Verilator with the cells' Liberty models, and every run was driven from the
+ports and the TAP. The run took 233 s. The results are listed below.
 
 =====================================  =========================================  ======
 Check                                  Read                                       Result
@@ -468,6 +468,20 @@ MBIST on a good array                  Pass, no bank flagged                    
 MBIST, stuck-at in SRAM 11             Bank 11, address 5a, mask 00002000         Pass
 MBIST, SRAMs 4 and 11 in one read      Bank 4 first, flags of banks 4 and 11      Pass
 =====================================  =========================================  ======
+
+The shift report gives, for each channel, the length that the chain
+definition states, the length measured by shifting, and the count of ones
+that came out of a pattern of 2,108 bits. Some of its lines:
+
+::
+
+    channel    length  measured  inverted   odd    ones out  result
+    0            1340      1340        no    no   1053/2108  PASS
+    31           1340      1340        no    no   1055/2108  PASS
+    32           1013      1013       yes   yes   1068/2108  PASS
+    35           1012      1012        no    no   1035/2108  PASS
+    CHECK scan_out low with scan_en low (000000000)     PASS
+    CHECK shift, 36 channels                            PASS
 
 The lines of the MBIST runs in the report read as follows.
 

@@ -242,3 +242,14 @@ typical-only model or on estimated power are estimates.
      - top: ECO 3,358, 28, 12, 0 by pass; sign-off drc PASS
      - skew 76.9 ps (SS), 70.3 ps (FF); 4 slew pins, worst 0.346 ns
      - r21_top_eco_route.rst
+   * - R22
+     - 262b04d
+     - tile, top
+     - make signoff from a clean checkout with an empty build folder: SIGNOFF PASS on both levels, flat, skew, vt-share, floorplan, scan-sim and xcheck pass, in 3 h 26 min; signoff run --release passes on both levels; make handoff on its databases
+     - tile +3.7; top +4.9; flat +6.0 (flops), 0 at lockup latches
+     - 0 (sign-off)
+     - tile +1.5 (FF); top +15.0 (FF); flat +2.2 (FF)
+     - 0
+     - top: 8,603, 784, 462, 1, 0 by pass (52 min); ECO 321 nets, 1,803, 33, 6, 0
+     - skew 77.2 ps (SS), 70.5 ps (FF); worst slew 0.310 ns; top 144,830 um2
+     - r22_clean_signoff.rst

@@ -21,16 +21,16 @@ trg_top,bench_peak_end_ns,45641.5
 trg_top,bench_peak_start_ns,45394.5
 trg_top,bench_probe_bits_per_cycle,1024
 trg_top,bench_trigger_latency_cycles,8
-trg_top,cell_area_um2,3644.29
+trg_top,cell_area_um2,3845.9
 trg_top,core_area_um2,144009
 trg_top,die_area_um2,144830
 trg_top,excepted_endpoints,948
 trg_top,exceptions,18
-trg_top,hold_slack_ns,-0.011552
+trg_top,hold_slack_ns,0.015
 trg_top,max_delays_ns,1
 trg_top,period_ns,1
-trg_top,power_mw,81.1321
+trg_top,power_mw,81.3169
 trg_top,setup_slack_ns,0
 trg_top,synth_cells,21016
 trg_top,timed_endpoints,46729
-trg_top,wire_length_um,405083
+trg_top,wire_length_um,405722

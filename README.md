@@ -9,28 +9,30 @@ probe sample. It is built in ASAP7 with full scan and with memory BIST through
 an IEEE 1149.1 TAP. The design is described in `doc/spec.rst`, its ports and
 registers in `doc/interface.rst`.
 
-![Routed top level, R19](runs/trg_top_routed.png)
+![Routed top level, R22](runs/trg_top_routed.png)
 
-**Status: not signed off.** The tile `trg_tile` gives SIGNOFF PASS at the
-locked outline of 85.05 um square (7,233.5 um2, 58.9% routed): setup
-+3.7 ps at SS and hold +1.5 ps at FF (R19, rebuilt from clean checkouts
-with the same figures in R21), and passes the release bars against its
-recorded figures (R20). The top `trg_top` is not signed off. Its latest
-sign-off (R21), on a top built from synthesis on the committed flow with
-the ECO stage of 23db2e4, passed slack (setup +0.4 ps at SS), grid, IR,
-DRC, LVS, gate-level simulation, clocks and levels, and failed four slew
-pins at SS (worst 0.346 ns against 0.32 ns) on nets that the ECO's
-`repair_design` had buffered on wire-load estimates. Flat timing on that
-top missed setup by 2.4 ps in func at SS (an input budget that counts from
-a gated register's clock pin, which flat timing reads 8.8 ps later than
-sign-off), and its clock spread 76.9 ps at SS and 70.3 ps at FF over top,
-tiles and SRAM pins. The ECO stage now repairs slew on the extraction
-before `repair_design` and setup to a 20 ps margin (067270f, 7d44275); its
-routing on that top closed to 0 violations in 15 min, but it has not yet
-been through sign-off, and no `make signoff` from a clean checkout has yet
-reached the top's sign-off. Every open item stands in `signoff/pending`;
-the electrical row was taken off with the fix above, so the next top
-sign-off shows whether it holds.
+**Status: signed off, release 1.0.** One `make signoff` from a clean
+checkout of commit 262b04d, with an empty build folder, gave SIGNOFF PASS
+on both levels and passed every project check (flat timing in all four
+modes, skew, SLVT share, floorplan, scan and MBIST simulation on the routed
+netlists, four-state reset check) in 3 h 26 min on the 15-core build
+machine (run R22). The tile `trg_tile` signs off at setup +3.7 ps (SS) and
+hold +1.5 ps (FF), the top `trg_top` at setup +4.9 ps (SS) and hold
++15.0 ps (FF); `signoff run --release` passed on both levels against the
+figures of that run. `signoff/pending` is empty.
+
+**Release 1.0** is the commit that records R22 and its release runs
+(message "Release 1.0: ..."). Its design, constraints and flow are those of
+262b04d; it adds the records, the recorded figures in `runs/signoff.csv`,
+and the documents. To rebuild it, clone the repository at that commit, make
+`build/` an empty folder (or leave it absent), and run `make signoff`, then
+`make handoff` for the hand-off views. Three changes came after 262b04d and
+are in the release: the annotation check of `make handoff` finds cells
+whose names keep escaped brackets, the hand-off manifest names its commit,
+and flat timing's report names the mean clock arrival and the reference
+pin of the port budgets. The annotation check is also read by the tile's
+view stage, which `make signoff` therefore runs again; it wrote views
+byte-identical to R22's (run R22).
 
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
@@ -45,34 +47,37 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures. Each figure names the run that made it (records in `runs/`).
+The table compares the specification's targets with the measured figures.
+Each figure names the run that made it (records in `runs/`); R22 is the
+`make signoff` of commit 262b04d from a clean checkout, the run of release
+1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Probe bits per cycle | 1,024 | 1,024 (testbench workload) | R06 |
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | tile sign-off: setup +3.7 ps, hold +1.5 ps (FF), release bars passed (R20); top sign-off with the ECO of 23db2e4: slack check passed, setup +0.4 ps at SS (`probe_in[952]` into T7), 18 endpoints under 20 ps | R19, R20, R21 |
-| Flat timing, every mode | setup and hold met at SS and FF | func only, on R21's top: setup -2.4 ps at SS (`cfg_rsp_ready` into `u_trg_cfg`), +153.7 ps at FF, hold +2.2 ps at FF; the other modes were not run on that top (scan_shift met on R19's) | R19, R21 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | SIGNOFF PASS on both levels: tile setup +3.7 ps (SS), hold +1.5 ps (FF); top setup +4.9 ps (SS, `u_tile3/scan_out[2]` to a lockup latch), hold +15.0 ps (FF); release bars passed on both | R22 |
+| Flat timing, every mode | setup and hold met at SS and FF | all four modes pass: setup +6.0 ps at SS on flop endpoints (`cfg_rsp_ready` into `u_trg_cfg`), 0 ps at lockup latches that borrow time; hold +2.2 ps at FF | R22 |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
 | Top size | about 12,000 cells | 19,581 logic cells placed (flow count) | R04 |
-| Tile utilization | 58% routed | 58.9% routed (2,128 hold buffers) | R19 |
+| Tile utilization | 58% routed | 58.9% routed | R22 |
 | Tile aspect ratio | at most 1.5 | 1.0 (85.05 um square) | R18 |
-| Die area (locked goals) | tile at most 7,240 um2, top at most 145,000 um2 | tile 7,233.5 um2, top 144,829.7 um2 (both in sign-off) | R19 |
+| Die area (locked goals) | tile at most 7,240 um2, top at most 145,000 um2 | tile 7,233.5 um2, top 144,830 um2 (goals checks of both sign-offs) | R22 |
 | Channels between tiles | at most 12 um | 8 um | R04 |
-| SLVT share | at most 35% per level | tile 7.7% of cells (4.5% of area), top 5.3% (4.0%), both routed | R19 |
-| Static IR drop, top share | 1.9% at peak | ir check passed in R21's top sign-off (figure not carried into its record); VDD 0.75%, VSS 0.86% on the R17 top (bump sources) | R17, R21 |
-| Static IR drop, tile share | 0.5% at peak | 0.19% (tile sign-off, fed over its top straps) | R19 |
-| Clock skew | at most 100 ps over tiles and top | tile 29.5 ps at SS (sign-off); 76.9 ps at SS and 70.3 ps at FF over tiles, top and SRAM pins on R21's routed top with the clock trim (top not signed off) | R19, R21 |
-| Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the routed netlists | R13, R17 |
-| MBIST on all 16 macros | pass through the TAP | passes on the routed netlists, finds a fault put in one SRAM, and reports the lower of two SRAMs that fail in one read | R19 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 30 of 30 and 19 of 20 | R18 |
-| Coverage | 90% of lines and branches | 100% and 100% on top and tile | R12 |
+| SLVT share | at most 35% per level | tile 7.7% of cells (4.5% of area), top 5.2% (3.9%), both routed | R22 |
+| Static IR drop, top share | 1.9% at peak | VDD 1.21%, VSS 1.14% (top sign-off, an estimate) | R22 |
+| Static IR drop, tile share | 0.5% at peak | VDD 0.18%, VSS 0.19% (tile sign-off, fed over its top straps) | R22 |
+| Clock skew | at most 100 ps over tiles and top | 77.2 ps at SS and 70.5 ps at FF over the registers of top and tiles and the SRAM clock pins; each tile's registers within 35.2 ps; clk port skew 20.0 ps at SS (top sign-off, at most 50 ps) | R22 |
+| Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the signed-off netlists | R22 |
+| MBIST on all 16 macros | pass through the TAP | passes on the signed-off netlists, finds a fault put in one SRAM, and reports the lower of two SRAMs that fail in one read | R22 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 30 of 30 and 19 of 20 | R22 |
+| Coverage | 90% of lines and branches | 100% and 100% on top and tile | R22 |
 
-The top's IR figure rests on the typical-only SRAM model and on estimated
-tile and top power, so it is an estimate.
+The top's IR figure and its power (81.3 mW on the workload at TT, R22) rest
+on the typical-only SRAM model and on estimated tile and top power, so they
+are estimates.
 
 ## Using the repository
 
@@ -105,24 +110,17 @@ are redone when the content of their inputs changes. `make test` took 16
 minutes from a fresh clone with an empty `build/` and an empty `HOME` on the
 15-core build machine (commit 2578ece).
 
-`make signoff` was last carried through the top in a fresh clone in R17, in
-parts (`SIGNOFF_TO` and `SIGNOFF_FROM`). Detailed routing, the longest stage
-of both levels, now runs alone on a fixed 14 threads: the top routed in
-1 h 42 min (3 h 12 min on eight threads in R17). The tile took 2 h 18 min
-on eight threads (R18) and has not yet been routed on 14. The tile's
-sign-off runs beside the top's build, the top's sign-off took 34 min on 14
-jobs, and flat timing runs its eight sessions side by side (5 min). The
-top's placement repeats exactly from one floorplan database (R18). The ECO
-stage that `make signoff` runs on the routed top did not converge in its
-detailed routing while it extracted in the same session (R19); with the
-extraction in a session of its own its router behaves as a plain re-route,
-but that stage has not yet been through the top's sign-off. In an empty
-build folder, `make signoff` stopped at once on the ECO stage's hash, which
-read the routed database before it existed; the hash now waits for it
-(R20). The first R20 top's repair at global route took 34.6 min under a
-150 ps slew limit on every net, and its detailed routing spent 139 min
-after its fifth pass on 3 to 8 violations; with the limits of the second
-build, that repair took 58 s (R20).
+`make signoff` ran from a fresh clone of 262b04d with an empty `build/` in
+3 h 26 min on the 15-core build machine (R22): the tile to GDS in 76 min
+(detailed routing on a fixed 14 threads), the top to GDS in 98.5 min beside
+the tile's sign-off (22.5 min on four jobs), the top's detailed routing in
+52 min on 14 threads (five passes), the ECO stage's routing of the 321 nets
+that it edits in 12.4 min, the top's sign-off in 22.6 min on 14
+jobs, and the project's checks in 9.4 min. Its memory peak was about
+23 GB, in the top's detailed routing. The ECO's results on R21's top and
+R22's were equal, and the top's placement repeats from one floorplan
+database (R18), so the run rebuilds the database that its figures came
+from. `make handoff` then writes the hand-off views in about 8 minutes.
 
 ## Layout of the repository
 
