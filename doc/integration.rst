@@ -383,6 +383,15 @@ port budgets' reference pins are resolved on the routed top at the slow
 corner, and the clocks are propagated. Each file is read back on the written
 netlist and SPEF and must give the same slacks as the database.
 
+``make handoff`` also compares the LEF with the merged GDS: the GDS boundary
+is one polygon whose bounding box is the LEF ``SIZE``, every LEF pin
+rectangle is covered by the GDS pin shapes of its metal and lies inside the
+boundary, and every LEF pin has a GDS label of its name inside one of its
+rectangles, with no other label. On the views of run R22 it found the
+1,176 pins (1,991 rectangles) and the 380.43 by 380.7 um outline in
+agreement. The Liberty models' port timing is not compared with the
+sign-off's.
+
 The SRAM has no GDS on the build machine, so ``fakeram7_256x32`` stays an
 empty cell in ``trg_top.gds`` and must be replaced by name. Its timing comes
 from the typical view at every corner, as the comment in each Liberty header

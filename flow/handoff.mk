@@ -134,6 +134,13 @@ $(HANDOFF_TOP).gds: $(HANDOFF_WORK)/gds.hash
 	  --out $(HANDOFF_WORK)/$(@F) > $(HANDOFF_WORK)/gds.log 2>&1 || { cat $(HANDOFF_WORK)/gds.log; exit 1; }
 	mv $(HANDOFF_WORK)/$(@F) $@
 
+# The LEF abstract against the merged GDS: outline, pin shapes and labels
+$(HANDOFF_WORK)/lef_gds.txt: $(HANDOFF_TOP).lef $(HANDOFF_TOP).gds scripts/check_lef_gds.py
+	$(HANDOFF_PYTHON) scripts/check_lef_gds.py --lef $(HANDOFF_TOP).lef --gds $(HANDOFF_TOP).gds > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@tail -n 2 $@
+
 # ============================================================================
 # Abstract, timing models, netlists and parasitics
 # ============================================================================
@@ -225,7 +232,7 @@ $(HANDOFF_TOP)_chains.txt: $(HANDOFF_WORK)/chains.hash $(if $(HANDOFF_TILE),$(HA
 # Views by name within the folder, sources by path from it, so that
 # 'sha256sum -c MANIFEST' in the folder checks both. The manifest is written
 # again on every call, so that it names the commit of the checkout.
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) FORCE
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef_gds.txt FORCE
 	@sources=$$(realpath -s --relative-to=$(HANDOFF_DIR) --relative-base=$(CURDIR) $(HANDOFF_SOURCES)) || exit 1; \
 	commit=$$(git rev-parse HEAD 2>/dev/null) || commit=unknown; \
 	if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then commit="$$commit, with uncommitted changes"; fi; \

@@ -204,8 +204,17 @@ names the checkout's commit.
 The short checks of ``make handoff``: each mode's SDC, written with its
 reference pins resolved, gives the same slack as the source SDC on the
 routed top (func: setup +4.9 ps, hold +25.7 ps at SS), and each of the
-three Liberty views has the top's 1,174 signal ports. The LEF outline and
-pins were not compared with the GDS in this run. Written twice from the
+three Liberty views has the top's 1,174 signal ports. A check added after
+the run (``scripts/check_lef_gds.py``, run by ``make handoff``) compares the
+LEF with the merged GDS: on these views the boundary's bounding box equals
+the LEF's 380.43 by 380.7 um, the GDS pin shapes cover all 1,991
+rectangles of the 1,176 LEF pins, every rectangle lies inside the L
+boundary, and each pin has its label inside one of its rectangles, with no
+other label. It failed, as it should, on three edited copies of the LEF:
+one pin rectangle moved by 10 um (not covered, no label inside), the height
+raised by 1 um (outline), and one pin renamed (a label with no pin, a pin
+with no label); and on a GDS that could not be read. The Liberty models'
+port timing was not compared with the sign-off's. Written twice from the
 same databases, the views were equal but for the GDS and the SPEF, which
 carry the date of writing.
 

@@ -99,7 +99,7 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | `make vt-share` | SLVT share of each level (at most 35%) |
 | `make floorplan-check-routed` | Utilization, outline, pins, layers, channels, keep-outs and chain lengths of both routed levels |
 | `make scan-sim` | Shift through all 36 scan channels and MBIST on all 16 SRAMs through the TAP, on the routed netlists |
-| `make handoff` | The hand-off views of `trg_top` in `build/handoff`: merged GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, one SDC a mode, and a SHA-256 manifest |
+| `make handoff` | The hand-off views of `trg_top` in `build/handoff`: merged GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, one SDC a mode, and a SHA-256 manifest that names the commit; each SDC is read back to equal slacks, and the LEF is compared with the GDS (outline, pin shapes, labels; added after release 1.0) |
 | `make floorplan-check-top` | The floorplan check on the placed top |
 | `make model-test` | The reference model's self-test |
 | `make xcheck` | Four-state Icarus check that no control output is unknown after reset |
