@@ -146,8 +146,10 @@ drivers for slew, added 125 hold buffers and resized 34 cells, and routed
 view read setup +20.1 ps after repair and +4.9 ps after routing and
 extraction, hold +15.0 ps, and six slew pins over the flow's own limits
 (250 ps, 100 ps at tile inputs); sign-off's limit of 320 ps was met on
-every pin. These figures equal those of the 7d44275 ECO on R21's top, and
-the top's router passes show the same top again.
+every pin. These figures equal those of the 7d44275 ECO on R21's top. The
+top's router passes and its 17 clock swaps equal those of R20's third top
+(8,603, 784, 462, 1, 0; skew 135.0 to 77.2 ps at SS after the trim), which
+was built from the same files in a scratch folder: the top repeats.
 
 Flat and sign-off readings of the input budgets
 -----------------------------------------------
