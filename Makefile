@@ -156,16 +156,26 @@ scan-sim:
 
 SKEW_DIR = build/skew
 
+# The limit holds at SS and FF. TT is reported for information, from the
+# sign-off runs' TT parasitics, and a TT run that stops fails the target.
+SKEW_CORNERS     = slow typical fast
+SKEW_INFORMATION = typical
+
 skew:
 	@mkdir -p $(SKEW_DIR)
 	status=0; \
-	for corner in slow fast; do \
-	  spef=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
+	for corner in $(SKEW_CORNERS); do \
+	  spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+	  information=$$(if [[ " $(SKEW_INFORMATION) " == *" $$corner "* ]]; then echo 1; else echo 0; fi); \
+	  rm -f $(SKEW_DIR)/skew.$$corner.rpt; \
 	  SKEW_TILE_NETLIST=$(SIGNOFF_TILE)/layout/final.v SKEW_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v \
 	  SKEW_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$spef.spef SKEW_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
-	  SKEW_CORNER=$$corner SKEW_REPORT=$(SKEW_DIR)/skew.$$corner.rpt \
+	  SKEW_CORNER=$$corner SKEW_INFORMATION_ONLY=$$information SKEW_REPORT=$(SKEW_DIR)/skew.$$corner.rpt \
 	    sta -no_splash -exit scripts/clock_skew.tcl > $(SKEW_DIR)/skew.$$corner.log 2>&1 || status=1; \
 	  tail -n 1 $(SKEW_DIR)/skew.$$corner.rpt || status=1; \
+	done; \
+	for corner in $(SKEW_CORNERS); do \
+	  echo "$$corner:"; grep -E "^(group|top|tiles|sram|all) " $(SKEW_DIR)/skew.$$corner.rpt || status=1; \
 	done; \
 	exit $$status
 

@@ -389,8 +389,23 @@ rectangle is covered by the GDS pin shapes of its metal and lies inside the
 boundary, and every LEF pin has a GDS label of its name inside one of its
 rectangles, with no other label. On the views of run R22 it found the
 1,176 pins (1,991 rectangles) and the 380.43 by 380.7 um outline in
-agreement. The Liberty models' port timing is not compared with the
-sign-off's.
+agreement.
+
+It then compares the port timing of the slow and fast Liberty models with
+the top's sign-off run. A few ports of each interface are timed in
+``func``, and the scan ports in ``scan_shift``, on the sign-off netlist and
+SPEF with the libraries that wrote the models (the tile through its
+Liberty views) and the mode's SDC, with its budgets, reference pins,
+driving cells and loads but without derates and uncertainty. For an input,
+the slack that the model's setup or hold arc gives with the same budget,
+reference pin and period is compared with the timer's slack. For an output,
+the clock-to-output arc, looked up at 5 fF plus the pin's own capacitance,
+is compared with the latest arrival from a register. The models carry no
+early clock-to-output arc. The two readings differ by the ``BUFx4`` that
+drives every input in sign-off and not in the models, and the check allows
+30 ps at SS and 15 ps at FF. On the views of run R22 the largest difference
+was 25.6 ps at SS, at the probe input with the most pin load, and 10.8 ps
+at FF.
 
 The SRAM has no GDS on the build machine, so ``fakeram7_256x32`` stays an
 empty cell in ``trg_top.gds`` and must be replaced by name. Its timing comes

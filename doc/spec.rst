@@ -359,6 +359,31 @@ plan is 80 ps of spread over the top's registers, the tile registers and the
 SRAM pins at SS and FF, against the limit of 100 ps, and every clock pin at
 or below 60 ps of slew at TT. Scan shift uses the same pin at 200 MHz.
 
+The trim leaves a tree of mixed flavors: 17 of the top's clock buffers
+changed flavor on the routed top of run R22. A mixed tree was accepted
+because a swap keeps every wire, so the trim needs no new routing, and
+because the flavors' delays scale alike enough between corners. The spread
+was read at all three corners on R22's sign-off extraction and falls from
+the slow corner to the fast one, as listed below (late arrival at the clock
+pins, in ps).
+
+==================  =======================  =======================  =======================
+Sinks               SS mean (spread)         TT mean (spread)         FF mean (spread)
+==================  =======================  =======================  =======================
+Top registers       519.0 (77.2)             388.2 (71.3)             314.3 (68.0)
+Tile registers      531.0 (69.0)             402.0 (56.7)             329.5 (50.0)
+SRAM clock pins     513.9 (26.9)             376.7 (23.6)             302.4 (21.7)
+All sinks           529.9 (77.2)             400.8 (72.6)             328.1 (70.5)
+==================  =======================  =======================  =======================
+
+The mean arrival at TT is 0.75, 0.76 and 0.73 times that at SS for the top's
+registers, the tile registers and the SRAMs, and at FF 0.61, 0.62 and 0.59.
+The SRAM branches, which hold the fewest buffers, therefore move earliest
+against the mean, from 16.0 ps before it at SS to 25.7 ps at FF, while the
+tiles stay within 1.4 ps of it. The latest sink is the same register
+(``u_trg_cfg.tile_rd[3]``) at every corner. The skew script reports TT for
+information and holds the limit at SS and FF.
+
 Every mode closes setup at SS (0.63 V, 100 C) and hold at SS and FF. The
 clock uncertainty is 30 ps for setup and 8 ps for hold.
 

@@ -195,6 +195,56 @@ $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_WORK)/sdc.hash $(HANDOFF_TOP).v $(HANDOFF_TO
 	echo "handoff: sdc $* took $$(($$(date +%s) - start)) s"
 
 # ============================================================================
+# Port timing of the timing models
+# ============================================================================
+
+# The slow and fast models against the sign-off run of the same database:
+# its netlist and parasitics, read with the libraries that the models were
+# written from (the tile's Liberty views, not its netlist), and its mode SDCs
+# with their budgets, reference pins, drivers and loads
+HANDOFF_SIGNOFF_RUN       ?= build/signoff/$(HANDOFF_DESIGN)
+HANDOFF_SIGNOFF_CONFIG    ?= signoff/$(HANDOFF_DESIGN).toml
+HANDOFF_SIGNOFF_SDCS      ?= $(HANDOFF_MODES:%=$(HANDOFF_SDC_DIR)/%.sdc) $(HANDOFF_SDC_DIR)/clocks_ports.sdc
+HANDOFF_SIGNOFF_NETLIST   ?= $(HANDOFF_SIGNOFF_RUN)/layout/final.v
+HANDOFF_SIGNOFF_SPEF_slow ?= $(HANDOFF_SIGNOFF_RUN)/parasitics/SS.spef
+HANDOFF_SIGNOFF_SPEF_fast ?= $(HANDOFF_SIGNOFF_RUN)/parasitics/FF.spef
+
+# A few ports of each interface. probe_in[251] and scan_in[5] carry the
+# most pin load of their buses (23.6 and 22.4 fF on R22's top), where the
+# driver's share of the difference is largest.
+HANDOFF_TIMING_PORTS_func       ?= probe_in[0] probe_in[251] probe_in[700] probe_in[1023] \
+                                   cfg_req_valid cfg_req_data[0] cfg_req_data[31] cfg_req_ready \
+                                   cfg_rsp_ready cfg_rsp_valid cfg_rsp_data[0] cfg_rsp_data[31] \
+                                   trig_out tap_tms tap_tdi tap_tdo
+HANDOFF_TIMING_PORTS_scan_shift ?= scan_in[0] scan_in[5] scan_in[17] scan_in[35] \
+                                   scan_out[0] scan_out[17] scan_out[35]
+
+# The models have no driving cell, so their arcs hold the port and clock
+# pins at zero slew, where sign-off drives every input with BUFx4. On R22's
+# top that put the two apart by up to 25.6 ps at SS (probe_in[251] with
+# 23.6 fF of pin load) and 10.8 ps at FF. Models written with the tile's view
+# of the other corner differed by up to 49.7 ps at SS and 42.5 ps at FF, and
+# one without parasitics by 197 ps.
+HANDOFF_TIMING_TOLERANCE_slow ?= 30
+HANDOFF_TIMING_TOLERANCE_fast ?= 15
+
+$(HANDOFF_WORK)/liberty_timing.txt: $(HANDOFF_TOP)_slow.lib $(HANDOFF_TOP)_fast.lib $(HANDOFF_SIGNOFF_NETLIST) \
+  $(HANDOFF_SIGNOFF_SPEF_slow) $(HANDOFF_SIGNOFF_SPEF_fast) $(HANDOFF_SIGNOFF_CONFIG) $(HANDOFF_SIGNOFF_SDCS) \
+  $(HANDOFF_SIGNOFF_SDC) $(filter-out $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_%,$(HANDOFF_LIBS_slow) $(HANDOFF_LIBS_fast)) \
+  scripts/check_liberty_timing.py scripts/liberty_timing.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) scripts/check_liberty_timing.py --design $(HANDOFF_DESIGN) --config $(HANDOFF_SIGNOFF_CONFIG) \
+	  --netlist $(HANDOFF_SIGNOFF_NETLIST) \
+	  --corner slow $(HANDOFF_TOP)_slow.lib $(HANDOFF_SIGNOFF_SPEF_slow) "$(HANDOFF_LIBS_slow)" \
+	  --corner fast $(HANDOFF_TOP)_fast.lib $(HANDOFF_SIGNOFF_SPEF_fast) "$(HANDOFF_LIBS_fast)" \
+	  --tolerance slow $(HANDOFF_TIMING_TOLERANCE_slow) --tolerance fast $(HANDOFF_TIMING_TOLERANCE_fast) \
+	  --ports func "$(HANDOFF_TIMING_PORTS_func)" --ports scan_shift "$(HANDOFF_TIMING_PORTS_scan_shift)" \
+	  --work $(HANDOFF_WORK)/liberty_timing --threads $(HANDOFF_THREADS) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@tail -n 2 $@
+
+# ============================================================================
 # Scan chain definitions
 # ============================================================================
 
@@ -232,7 +282,7 @@ $(HANDOFF_TOP)_chains.txt: $(HANDOFF_WORK)/chains.hash $(if $(HANDOFF_TILE),$(HA
 # Views by name within the folder, sources by path from it, so that
 # 'sha256sum -c MANIFEST' in the folder checks both. The manifest is written
 # again on every call, so that it names the commit of the checkout.
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef_gds.txt FORCE
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef_gds.txt $(HANDOFF_WORK)/liberty_timing.txt FORCE
 	@sources=$$(realpath -s --relative-to=$(HANDOFF_DIR) --relative-base=$(CURDIR) $(HANDOFF_SOURCES)) || exit 1; \
 	commit=$$(git rev-parse HEAD 2>/dev/null) || commit=unknown; \
 	if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then commit="$$commit, with uncommitted changes"; fi; \

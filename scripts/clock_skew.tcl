@@ -3,9 +3,10 @@
 # ============================================================================
 #
 # sta -exit scripts/clock_skew.tcl, with SKEW_TILE_NETLIST, SKEW_TOP_NETLIST,
-# SKEW_TILE_SPEF, SKEW_TOP_SPEF, SKEW_CORNER (slow or fast) and SKEW_REPORT
-# in the environment. SKEW_MODE (func), SKEW_SDC (the mode's SDC of the top)
-# and SKEW_LIMIT_PS (100) may be set as well.
+# SKEW_TILE_SPEF, SKEW_TOP_SPEF, SKEW_CORNER (slow, typical or fast) and
+# SKEW_REPORT in the environment. SKEW_MODE (func), SKEW_SDC (the mode's SDC
+# of the top), SKEW_LIMIT_PS (100) and SKEW_INFORMATION_ONLY (0) may be set
+# as well.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -28,6 +29,7 @@ set report       [setting SKEW_REPORT]
 set mode         [setting SKEW_MODE func]
 set sdc          [setting SKEW_SDC sdc/trg_top/$mode.sdc]
 set limit        [setting SKEW_LIMIT_PS 100]
+set information  [setting SKEW_INFORMATION_ONLY 0]
 set libdir       $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 file mkdir [file dirname $report]
@@ -48,25 +50,29 @@ proc stop {text} {
 note [format "%-14s %s" mode $mode]
 note [format "%-14s %s" corner $corner]
 note [format "%-14s %s" sdc $sdc]
-note [format "%-14s %s ps" limit $limit]
+note [format "%-14s %s ps%s" limit $limit [expr {$information eq "1" ? ", for information only" : ""}]]
 
 foreach path [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc] {
   if {![file readable $path]} {
     stop "cannot read $path"
   }
 }
-if {![dict exists {slow SS fast FF} $corner]} {
-  stop "corner $corner is neither slow nor fast"
+set tags {slow SS typical TT fast FF}
+if {![dict exists $tags $corner]} {
+  stop "corner $corner is not one of [dict keys $tags]"
 }
 if {![string is double -strict $limit]} {
   stop "limit $limit is not a number"
+}
+if {$information ni {0 1}} {
+  stop "SKEW_INFORMATION_ONLY is $information, not 0 or 1"
 }
 
 # ============================================================================
 # Libraries and netlists
 # ============================================================================
 
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get $tags $corner]
 set libraries {}
 foreach library [lsort [glob -nocomplain $libdir/asap7sc7p5t_*_{LVT,RVT,SLVT}_${tag}_nldm_*.lib*]] {
   if {![string match *FAKE* $library]} {
@@ -238,15 +244,29 @@ if {[llength [dict get $groups sram]] != $sram_count} {
 # ============================================================================
 
 set everything {}
+set tile_sinks {}
 dict for {group sinks} $groups {
   lappend everything {*}$sinks
+  if {$group in $tiles} {
+    lappend tile_sinks {*}$sinks
+  }
 }
+dict set groups tiles $tile_sinks
 dict set groups all $everything
 
+proc average {sinks index} {
+  set sum 0.0
+  foreach sink $sinks {
+    set sum [expr {$sum + [lindex $sink $index]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
 note ""
-note [format "%-8s %7s %10s %10s %10s %10s %10s %10s" \
-        group sinks late_min late_max late_sprd early_min early_max early_sprd]
-set order [concat top $tiles sram all]
+note [format "%-8s %7s %10s %10s %10s %10s %10s %10s %10s %10s" \
+        group sinks late_min late_mean late_max late_sprd early_min early_mean early_max early_sprd]
+set order [concat top $tiles tiles sram all]
+set tile_means {}
 foreach group $order {
   set sinks [dict get $groups $group]
   set late  [lsort -real -index 1 $sinks]
@@ -255,20 +275,20 @@ foreach group $order {
   set late_max  [lindex $late end 1]
   set early_min [lindex $early 0 2]
   set early_max [lindex $early end 2]
-  note [format "%-8s %7d %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" \
-          $group [llength $sinks] $late_min $late_max [expr {$late_max - $late_min}] \
-          $early_min $early_max [expr {$early_max - $early_min}]]
+  if {$group in $tiles} {
+    lappend tile_means [average $sinks 1]
+  }
+  note [format "%-8s %7d %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" \
+          $group [llength $sinks] $late_min [average $sinks 1] $late_max [expr {$late_max - $late_min}] \
+          $early_min [average $sinks 2] $early_max [expr {$early_max - $early_min}]]
 }
+set tile_means [lsort -real $tile_means]
 
 set late  [lsort -real -index 1 $everything]
 set early [lsort -real -index 2 $everything]
 set late_spread  [expr {[lindex $late end 1] - [lindex $late 0 1]}]
 set early_spread [expr {[lindex $early end 2] - [lindex $early 0 2]}]
-set mean 0.0
-foreach sink $everything {
-  set mean [expr {$mean + [lindex $sink 1]}]
-}
-set mean [expr {$mean / [llength $everything]}]
+set mean [average $everything 1]
 
 note ""
 note [format "%-14s %d (registers %d, SRAM clock pins %d)" sinks [llength $everything] \
@@ -276,12 +296,20 @@ note [format "%-14s %d (registers %d, SRAM clock pins %d)" sinks [llength $every
 note [format "%-14s %.1f ps at %s" late_min [lindex $late 0 1] [lindex $late 0 0]]
 note [format "%-14s %.1f ps at %s" late_max [lindex $late end 1] [lindex $late end 0]]
 note [format "%-14s %.1f ps" late_mean $mean]
+note [format "%-14s %.1f to %.1f ps (late)" tile_means [lindex $tile_means 0] [lindex $tile_means end]]
 note [format "%-14s %.1f ps at %s" early_min [lindex $early 0 2] [lindex $early 0 0]]
 note [format "%-14s %.1f ps at %s" early_max [lindex $early end 2] [lindex $early end 0]]
 note [format "%-14s %.1f ps" late_spread $late_spread]
 note [format "%-14s %.1f ps" early_spread $early_spread]
 
+# A run for information, as make skew makes at the typical corner, reports
+# its spread without the limit and passes whenever it completes
 set spread [expr {max($late_spread, $early_spread)}]
+if {$information} {
+  note [format "SKEW INFO %.1f ps, limit of %s ps not applied at %s" $spread $limit $corner]
+  close $stream
+  exit 0
+}
 if {$spread <= $limit} {
   note [format "SKEW PASS %.1f ps within %s ps" $spread $limit]
   close $stream

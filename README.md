@@ -95,11 +95,11 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | `make top-final` | The top to GDS on the tile's routed views |
 | `make signoff-tile`, `make signoff-top` | `signoff run` on one level, on a fixed four cores for the tile and 14 for the top (`SIGNOFF_JOBS`, `SIGNOFF_TOP_JOBS`) |
 | `make flat` | Flat timing of the routed top with every tile copy's parasitics, each mode at SS and FF |
-| `make skew` | Spread of the clk arrival over the registers and SRAM clock pins of the top and all tiles (at most 100 ps) |
+| `make skew` | Spread of the clk arrival over the registers and SRAM clock pins of the top and all tiles (at most 100 ps at SS and FF, TT for information), with each group's earliest, mean and latest arrival |
 | `make vt-share` | SLVT share of each level (at most 35%) |
 | `make floorplan-check-routed` | Utilization, outline, pins, layers, channels, keep-outs and chain lengths of both routed levels |
 | `make scan-sim` | Shift through all 36 scan channels and MBIST on all 16 SRAMs through the TAP, on the routed netlists |
-| `make handoff` | The hand-off views of `trg_top` in `build/handoff`: merged GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, one SDC a mode, and a SHA-256 manifest that names the commit; each SDC is read back to equal slacks, and the LEF is compared with the GDS (outline, pin shapes, labels; added after release 1.0) |
+| `make handoff` | The hand-off views of `trg_top` in `build/handoff`: merged GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, one SDC a mode, and a SHA-256 manifest that names the commit; each SDC is read back to equal slacks, the LEF is compared with the GDS (outline, pin shapes, labels) and the slow and fast Liberty models' port timing with the top's sign-off run (both added after release 1.0) |
 | `make floorplan-check-top` | The floorplan check on the placed top |
 | `make model-test` | The reference model's self-test |
 | `make xcheck` | Four-state Icarus check that no control output is unknown after reset |
