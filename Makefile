@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 include flow/trg_tile/Makefile
 include flow/trg_top/Makefile
+include flow/trg_top_eco/Makefile
 include flow/handoff.mk
 
 PYTHON  ?= python3
@@ -20,7 +21,7 @@ SIGNOFF_TOP_JOBS ?= 14
 SIGNOFF ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
-.PHONY: all test model-test xcheck workload bench bumps early floorplan-check floorplan-check-top floorplan-check-routed place flat skew vt-share scan-sim signoff signoff-tile signoff-top clean
+.PHONY: all test model-test xcheck workload bench bench-eco bumps early floorplan-check floorplan-check-top floorplan-check-routed place flat skew vt-share scan-sim signoff signoff-tile signoff-top clean
 
 all: place
 
@@ -46,6 +47,13 @@ workload:
 bench:
 	$(SIGNOFF_RUN) signoff/trg_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 	$(SIGNOFF_RUN) signoff/trg_tile.toml --only design,coverage --out build/signoff/bench_tile
+
+# The same checks on the patched RTL and bench of release 1.1, and the
+# trigger position's carry and saturation from a loaded start, which only
+# the RTL can reach
+bench-eco: eco-src
+	$(SIGNOFF_RUN) signoff/trg_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench_eco
+	bash $(ECO_SRC)/tb/position_load.sh
 
 # ============================================================================
 # Placement of both levels
@@ -189,6 +197,30 @@ floorplan-check-routed:
 	openroad -python -no_splash -exit scripts/check_floorplan.py --level top --routed \
 	  --odb $(TOP_RESULTS)/6_final.odb --config flow/trg_top/config.mk \
 	  --chains $(TOP_RESULTS)/scan_chains.txt --tile-chains $(TILE_CHAINS)
+
+# ============================================================================
+# Layout pictures of the routed levels
+# ============================================================================
+
+# The committed pictures in runs/ come from these targets. An 8-colour
+# palette keeps each under 200 KB.
+.PHONY: pictures
+
+pictures: build/pictures/trg_tile_routed.png build/pictures/trg_top_routed.png build/pictures/trg_top_eco_area.png
+
+build/pictures/trg_tile_routed.png: $(TILE_RESULTS)/6_final.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) run RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+	    PICTURE_ODB=$< PICTURE_FILE=$(@D)/trg_tile_full.png
+	convert $(@D)/trg_tile_full.png -colors 8 PNG8:$@
+
+build/pictures/trg_top_routed.png: $(TOP_BUILD)/routed.png
+	@mkdir -p $(@D)
+	convert $< -colors 8 PNG8:$@
+
+build/pictures/trg_top_eco_area.png: $(ECO_REPORTS)/eco_area.png
+	@mkdir -p $(@D)
+	convert $< -colors 8 PNG8:$@
 
 # ============================================================================
 # Continuous integration

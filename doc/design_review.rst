@@ -186,3 +186,57 @@ showed the faults below. The plan and the interface were changed as stated.
      - A four-phase handshake with ``ACK``. A request that is still high
        after ``rst_n`` is answered ``ABORTED`` and is not started again.
      - Testbench run mbist
+
+3 Review of release 1.1
+=======================
+
+The change of release 1.1, the trigger position register made as an ECO on
+the routed top, was reviewed in the same way before its RTL and scripts were
+written: from the requirements, the plan's section on the change and the
+released design. The plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 33 22
+
+   * - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1. The count took one word too many. ``TRIGGERED`` is set one edge
+       after the registered ``trig_out``, so with an enable of valid and not
+       ``TRIGGERED`` the word after the trigger is still counted, and a
+       trigger on word 1 reads 2.
+     - Serious
+     - The enable also requires the registered ``trig_out`` to be low.
+     - Testbench run trigger_position: triggers on word 1 and word 37, each
+       with and without a disarm right after it
+   * - ER-2. A new clock gate on a leaf breaks the skew limit. An ICGx1
+       driving about 33 flop clock pins adds about 118 ps at SS, so the new
+       sinks of the earliest leaf (494.5 ps) arrive near 613 ps, a spread of
+       118 ps against 100 ps.
+     - Serious
+     - The new flops take plain enables and hang on several leaves of the
+       register tree near them, at most three on a leaf.
+     - The skew script on the ECO's database at SS and FF (``make
+       eco-skew``)
+   * - ER-3. A 32-bit saturating count loses the position after 4.3 s. At
+       one valid word a nanosecond, triggers at 4.29 s, 5 s and one hour all
+       read 0xFFFF_FFFF.
+     - Serious
+     - 48 bits over two read-only words, the high half held at the read of
+       the low word, saturating at 2^48 - 1 (about 78 hours).
+     - Loaded-start bench (``tb/position_load.sh`` of the patched sources):
+       carry, two-word read and saturation; testbench run trigger_position:
+       two-word read while the count runs
+   * - ER-4. Two planned checks could not run as written. A start value
+       forced into the netlist is lost on the scan flops' QN outputs, and a
+       gap in valid while armed cannot occur, since valid is the armed bit
+       delayed.
+     - Minor
+     - The loaded-start cases run on the RTL only, and equivalence of the
+       ECO's netlist with the patched RTL's synthesis covers the netlist.
+       The valid-gap case is replaced by "disarm keeps".
+     - Sign-off of ``trg_top_eco``: gate-level simulation of the one
+       testbench on the ECO's netlist, and equivalence
+

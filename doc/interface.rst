@@ -14,8 +14,10 @@ into 16 look-up SRAMs, merges the read words into 32 conditions, and steps a
 with packets on a 32-bit request stream and receives one response packet for
 every request. A 1149.1 TAP starts the memory BIST and reads its result.
 
-This document specifies what is seen at the ports and in the registers. It is
-the reference for the RTL, the reference model and the testbench.
+This document specifies what is seen at the ports and in the registers of
+release 1.1. It is the reference for the RTL, the reference model and the
+testbench. Release 1.1 adds the trigger position register (section 6.6) to
+release 1.0. Section 12 lists every difference between the two.
 
 2 Top ports
 ===========
@@ -348,6 +350,7 @@ The 16-bit address space is divided as follows.
 Address            Registers                         Access
 =================  ================================  =========
 0x0000 to 0x0003   Control and status                see 6.1
+0x0004 to 0x0005   Trigger position                  R, see 6.6
 0x1000 to 0x17FF   Tile t, word w at 0x1000+256t+w   R/W
 0x2000 to 0x2FFF   SRAM b, entry a at 0x2000+256b+a  R/W
 0x3000 to 0x303F   Condition tree                    R/W
@@ -367,7 +370,7 @@ The control and status registers are listed below.
 ======  ============  ======  ===========================================================
 Addr    Name          Access  Content
 ======  ============  ======  ===========================================================
-0x0000  ``ID``        R       32'h5452_4701
+0x0000  ``ID``        R       32'h5452_4702 (revision 02, release 1.1)
 0x0001  ``ARM``       R/W     Bit 0: write 1 to arm, 0 to disarm; reads the armed state
 0x0002  ``LUT_LOST``  R/W     Bit 0: the LUT contents are not valid; write 0 to clear
 0x0003  ``STATUS``    R       See below
@@ -389,6 +392,9 @@ Bits    Field          Content
 11:8    ``STATE``      Sequencer state
 23:16   ``DROPPED``    Dropped request words since reset, saturating at 255
 ======  =============  ========================================================
+
+The trigger position registers at 0x0004 and 0x0005 are described in
+section 6.6.
 
 6.2 Tile words
 --------------
@@ -445,6 +451,42 @@ Address        Access  Content
 0x4040 + i     R/W     Limit of counter i
 0x4050 + i     R       Value of counter i
 =============  ======  ==================================================================
+
+6.6 Trigger position
+--------------------
+
+The trigger position ``TRIG_POS`` is a 48-bit count of the valid words that
+the sequencer takes after an arm, up to and including the first word that
+raises ``trig_out``. After a trigger it holds the position of that word in
+the run, counted from 1, so a trigger on the first valid word reads 1. Without
+a trigger the count keeps running, one step for each valid word, and it
+saturates at 2^48 - 1 (about 78 hours at 1.0 GHz). It is read in two words.
+
+======  =================  ======  ==========================================================
+Addr    Name               Access  Content
+======  =================  ======  ==========================================================
+0x0004  ``TRIG_POS_LOW``   R       Bits 31:0 of the count. The read also copies bits 47:32
+                                   into the holding register
+0x0005  ``TRIG_POS_HIGH``  R       Bits 15:0: the holding register. Bits 31:16 read 0
+======  =================  ======  ==========================================================
+
+A read of 0x0004 followed by a read of 0x0005 gives one 48-bit value, taken
+when the response data of the first read is formed, even while the count
+runs. A read of 0x0005 alone returns the copy of the last read of 0x0004.
+
+The count steps at each clock edge at which the word at the sequencer is
+valid, ``TRIGGERED`` is 0, the registered ``trig_out`` is 0 and the count is
+below its top value. The word that raises ``trig_out`` is counted at the edge
+that drives ``trig_out`` high. The count stops at the next edge, one edge
+before ``TRIGGERED`` is set, so a disarm right after the trigger leaves the
+position unchanged.
+
+Arming clears the count in the cycle that clears ``TRIGGERED`` and the
+sequencer's counters. Disarming keeps it, so the position can be read after
+the run has ended. ``rst_n`` clears the count and the holding register. Both
+words are read-only: a write to either address is refused with
+``BAD_ADDRESS``. Reads are carried out while the array is armed, as for the
+other control registers. The addresses 0x0006 and 0x0007 are not assigned.
 
 7 TAP
 =====
@@ -609,6 +651,8 @@ Arm while ``LUT_LOST`` is 1                    ``LUT_LOST`` status, stays disarm
 Trigger and disarm in one cycle                Every valid word in the pipeline still decides and can raise ``trig_out``
 Disarm and later requests                      The disarm response waits for the drain, so nothing overlaps it
 Counter clear and increment in one cycle       Clear wins, the counter becomes 0
+Arm and trigger position step in one cycle     Arm wins, ``TRIG_POS`` becomes 0
+Read of ``TRIG_POS`` while the count runs      0x0004 then 0x0005 give one value, the copy taken at the first read
 Counter at its limit with increment            Stays at the limit
 Two banks fail in one cycle                    The lower bank number is recorded as first failure, both flags set
 Write to a register that running logic reads   Refused with ``ARMED`` while armed, so no word changes under a valid sample
@@ -626,3 +670,23 @@ Scan is inserted after synthesis. In functional operation ``scan_mode`` and
 35 carry the top's own flip-flops. The TAP logic is not on any chain. In
 ``scan_mode`` the request and reset that cross from the TAP into the ``clk``
 domain are held inactive, so the unscanned TAP cannot disturb a capture.
+
+12 Release changes
+==================
+
+Release 1.1 is made as an ECO on the routed top of release 1.0. The tile is
+not changed. The differences seen at the ports and in the registers are
+listed below.
+
+===========================  ============================  ==============================================
+Item                         Release 1.0                   Release 1.1
+===========================  ============================  ==============================================
+``ID`` (0x0000)              32'h5452_4701                 32'h5452_4702
+0x0004                       ``BAD_ADDRESS``               ``TRIG_POS_LOW``, read-only
+0x0005                       ``BAD_ADDRESS``               ``TRIG_POS_HIGH``, read-only
+Write to 0x0004 or 0x0005    ``BAD_ADDRESS``               ``BAD_ADDRESS``
+0x0006 and 0x0007            ``BAD_ADDRESS``               ``BAD_ADDRESS``
+Status codes                 Section 5.3                   Unchanged
+Ports and timing budgets     Sections 2 and 3              Unchanged
+Scan channels 32 to 35       As stitched in release 1.0    16 more flops each (section 11)
+===========================  ============================  ==============================================

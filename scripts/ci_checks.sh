@@ -90,15 +90,18 @@ else
   status=1
 fi
 
-# The testbench with its mutants runs beside the flow. The top's synthesis
+# The testbench with its mutants runs beside the flow, for release 1.0 and
+# for the patched sources of release 1.1. The top's synthesis
 # reads the tile's early views, so the top follows the tile.
 make --no-print-directory bench > build/ci/bench.log 2>&1 &
 bench=$!
+make --no-print-directory bench-eco eco-xcheck > build/ci/bench_eco.log 2>&1 &
+bench_eco=$!
 ( make --no-print-directory early-tile floorplan-check tile-abstract-early > build/ci/tile.log 2>&1 &&
   make --no-print-directory early-top TOP_TILE_DIR=build/trg_tile/abstract_early > build/ci/top.log 2>&1 ) &
 flow=$!
 
-for job in bench:$bench flow:$flow; do
+for job in bench:$bench bench-eco:$bench_eco flow:$flow; do
   name=${job%%:*}
   if wait "${job##*:}"; then
     echo "PASS  $name"

@@ -15,6 +15,7 @@ status=0
 # Steps outside the range are listed as skipped, and their logs from an
 # earlier run stay in place.
 steps="tile-gds tile-signoff top-gds top-signoff flat skew vt-share floorplan scan-sim xcheck"
+steps="$steps eco-gds eco-signoff eco-flat eco-skew eco-vt-share eco-floorplan eco-scan-sim eco-xcheck"
 from=""
 to=""
 while [ $# -ge 2 ]; do
@@ -112,6 +113,20 @@ step floorplan       make --no-print-directory floorplan-check-routed
 step scan-sim        make --no-print-directory scan-sim
 step xcheck          make --no-print-directory xcheck
 
+# ============================================================================
+# Release 1.1, the ECO on the routed top
+# ============================================================================
+
+step eco-gds         make --no-print-directory eco-final
+step eco-signoff     make --no-print-directory signoff-eco
+step eco-flat        make --no-print-directory eco-flat
+step eco-skew        make --no-print-directory eco-skew
+step eco-vt-share    make --no-print-directory eco-vt-share
+step eco-floorplan   make --no-print-directory eco-floorplan
+step eco-scan-sim    make --no-print-directory eco-scan-sim
+step eco-xcheck      make --no-print-directory eco-xcheck
+
 echo "tile: $(verdict "$log_dir/tile-signoff.log")" | tee -a "$summary"
 echo "top:  $(verdict "$log_dir/top-signoff.log")" | tee -a "$summary"
+echo "eco:  $(verdict "$log_dir/eco-signoff.log")" | tee -a "$summary"
 exit $status

@@ -17,8 +17,9 @@ on both levels and passed every project check (flat timing in all four
 modes, skew, SLVT share, floorplan, scan and MBIST simulation on the routed
 netlists, four-state reset check) in 3 h 26 min on the 15-core build
 machine (run R22). The tile `trg_tile` signs off at setup +3.7 ps (SS) and
-hold +1.5 ps (FF), the top `trg_top` at setup +4.9 ps (SS) and hold
-+15.0 ps (FF); `signoff run --release` passed on both levels against the
+hold +1.5 ps (FF), the top `trg_top` at setup 0 ps (SS, sign-off's
+figure, at lockup latches that borrow time; +16.9 ps at the worst flop
+endpoint) and hold +15.0 ps (FF); `signoff run --release` passed on both levels against the
 figures of that run. `signoff/pending` is empty.
 
 **Release 1.0** is the commit that records R22 and its release runs
@@ -37,13 +38,27 @@ byte-identical to R22's (run R22).
 **RTL freeze** is declared at commit 81a1d2a, the last commit that changed
 `rtl/`. The testbench reaches 100% of lines and branches on both levels and
 catches 29 of 30 mutants on the top and 30 of 30 on the tile, where a new
-test catches the last survivor; the two survivors left are shown not to be
-visible at the ports in functional operation (R12, R16, R18). No run has yet
+test catches the last survivor. The two survivors left (top mutant 7, a
+clock gate clocked on the falling edge, and tile control mutant 105, an
+extra read during reset) are argued, not proved, not to be visible at the
+ports in functional operation (R12, R16, R18). No run has yet
 shown a need for an RTL
 change. The gate-level failure of R16 was the testbench's: its response
 monitor took words in the first clock cycles, before `rst_n` had passed the
 reset synchronizer, while the netlists start from random values (R17).
 Later RTL changes need a reason from a report, a review or a failing test.
+
+## Open items of release 1.0
+
+The points below are known and not closed. None of them is a miss of a
+sign-off check or of a target.
+
+| Item | State |
+|---|---|
+| Liberty models against sign-off | The slow and fast models' port timing agrees with the top's sign-off within 25.6 ps at SS and 10.8 ps at FF (tolerance 30 and 15 ps, the difference coming from sign-off's port driver), checked by `make handoff` (added after release 1.0). The models carry the late clock-to-output arc only, so a hold check at the chip that uses them is optimistic by about 25 ps at SS on `cfg_rsp_valid` (619.2 ps earliest against 644.9 ps in the model) |
+| Clock spacing after the ECO | The ECO stage of 1.0 takes the tree builder's double-spacing rule off all 243 clock nets before it routes. On R22's database it rerouted none of them: their wires differ from the routing stage's only by 20.2 um of short end segments over all 243 nets (at most 0.7 um a net). The routed database and its DEF no longer carry the rule, so any later route treats those nets at single spacing |
+| MBIST cases on netlists | Two-fault cases with the faults in different reads, or in one group of banks, run only on the RTL bench, not on the routed netlists |
+| Surviving mutants | Top mutant 7 (a clock gate clocked on the falling edge) and tile control mutant 105 (an extra read during reset) are argued, not proved, to be invisible at the ports (R18) |
 
 ## Targets and results
 
@@ -57,7 +72,7 @@ Each figure names the run that made it (records in `runs/`); R22 is the
 | Probe bits per cycle | 1,024 | 1,024 (testbench workload) | R06 |
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | SIGNOFF PASS on both levels: tile setup +3.7 ps (SS), hold +1.5 ps (FF); top setup +4.9 ps (SS, `u_tile3/scan_out[2]` to a lockup latch), hold +15.0 ps (FF); release bars passed on both | R22 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | SIGNOFF PASS on both levels: tile setup +3.7 ps (SS), hold +1.5 ps (FF); top setup 0 ps (SS, sign-off's `setup_slack_ns`, at lockup latches that borrow time), +16.9 ps at the worst flop endpoint (`cfg_rsp_ready` to `u_trg_cfg.cfg_rsp_data[11]`) and +4.9 ps into a lockup latch that does not borrow (`u_tile3/scan_out[2]` to `scan_lockup_out_14`), hold +15.0 ps (FF); release bars passed on both | R22 |
 | Flat timing, every mode | setup and hold met at SS and FF | all four modes pass: setup +6.0 ps at SS on flop endpoints (`cfg_rsp_ready` into `u_trg_cfg`), 0 ps at lockup latches that borrow time; hold +2.2 ps at FF | R22 |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
