@@ -1022,3 +1022,90 @@ figures are recorded in the runs table.
      - Synthesized netlist within 1.5 times the locked ceiling of 44,000 per
        tile and 24,000 at the top (planned 22,000 and 12,000)
      - Signoff size
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the trigger position register (Cassino-TRG interface,
+section 6.6) as a functional ECO on the routed top of release 1.0, which
+stays the frozen design. The tile is not touched. The RTL, constraints and
+flow scripts of 1.0 are kept as they are, so that ``make signoff`` still
+builds and signs off 1.0, and then builds 1.1 from its routed top.
+
+12.1 Function and size
+----------------------
+
+The count is 48 bits wide and sits in ``trg_cfg`` beside ``TRIGGERED``. Its
+enable is the valid bit at the sequencer, ``TRIGGERED`` low, the registered
+``trig_out`` low and the count below 2^48 - 1, all register outputs, so the
+48-bit increment has the whole cycle. The high half is copied into a 16-bit
+holding register when a read of 0x0004 forms its response data. Both words
+join the control block's read multiplexer ahead of the response register,
+and the address decode, the read-only decode and ``ID`` change with them.
+
+The change adds 64 scan flops (48 count and 16 holding) and, by the netlist
+comparison below, 551 gates to the top, which is 3% of the top's cells. The
+new flops take a plain enable, not a clock gate, since an ICGx1 behind a
+leaf of the register tree would add 90 to 160 ps of insertion delay at SS.
+
+12.2 Netlist comparison
+-----------------------
+
+No tool computes a functional patch, so the ECO finds it by comparing the
+routed 1.0 netlist with the synthesis of the patched RTL, made with 1.0's
+synthesis settings. Registers, ports and macro pins are matched by name,
+and the three registers of the packet engine's state machine, which
+synthesis names by number, by their next state. Both netlists are simulated
+with 8,192 patterns from common values at those points, and each endpoint
+(a register's data pin, a macro or clock-gate input, an output) whose
+function differs is a target. A target's cone in the patched netlist is
+copied into the routed top until it reaches a net whose function the routed
+top already has, which is then reused. Every reused net and every endpoint
+found unchanged is proved equal by a solver (z3), and a pair that it tells
+apart gives a counterexample pattern for the next round. Random patterns
+alone rarely reach a decode of one address among 2^16, which is why the
+proof stands behind them.
+
+12.3 Placement, clock and scan
+------------------------------
+
+The new cells start at the mean position of the cells that they connect to
+and are legalized into free sites with every 1.0 cell locked, so no cell of
+1.0 moves. Each new flop takes the nearest leaf of the register tree among
+those that clock ``trg_cfg``, with at most three new sinks on a leaf, which
+adds about 1 ps to its delay at SS.
+
+The new flops are split into four groups of 16 from west to east, and each
+group joins one of chains 32 to 35 at the place nearest to it, so the four
+chains stay within one flop of each other (1,029, 1,029, 1,029 and 1,028
+flops). A group goes after a flop of the register tree or after a lockup
+latch. Two of the chains hold no free-tree flops near the new cells, so their
+groups follow a lockup latch and end in a new lockup latch on the clock of
+their last flop, because the flop after them is behind a clock gate.
+
+12.4 Repair and routing
+-----------------------
+
+Setup, hold, slew and capacitance are repaired at SS and FF with the routed
+top's extracted parasitics on every net that the ECO does not edit. The
+repair stops at 5 ps of setup and 0 ps of hold in its own view, which mixes
+both corners and reads 1.0's hold at +1.2 ps where sign-off reads +15.0 ps.
+A larger margin repairs hundreds of 1.0 endpoints that sign-off passed.
+Only the nets whose pins changed are routed again. The clock nets among them
+get the tree builder's double-spacing rule back, which the ECO of 1.0 took
+off every clock net before its routing.
+
+12.5 Sign-off
+-------------
+
+``trg_top_eco`` has its own sign-off configuration with the locked limits
+of the top. Its design is the patched RTL, its equivalence reference the
+patched synthesis, and its ``[frozen]`` table keeps the ports, pins, pin
+order, outline and placement of the routed 1.0 top, fill cells aside. The
+project's checks run on its database as on 1.0's: flat timing, skew, SLVT
+share, floorplan and chains, scan shift and MBIST on the routed netlist,
+and the four-state reset check on the patched RTL. The carry into bits 47:32
+and saturation are simulated from a loaded start value on the RTL only,
+since 2^32 cycles cannot be simulated and the netlist's scan flops lose a
+forced value. On the netlist, equivalence with the patched synthesis covers
+them.

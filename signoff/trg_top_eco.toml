@@ -21,13 +21,33 @@ gds   = "build/trg_top_eco/orfs/results/asap7/trg_top/base/6_final.gds"
 # ============================================================================
 
 # The ECO may add cells and resize or swap the flavor of 1.0's cells, but
-# moves and removes none. Fill is taken out and put back around the new
-# cells.
+# moves and removes none. The check leaves fill out, which the ECO takes
+# out and puts back around the new cells.
 [frozen]
 start  = "build/trg_top/orfs/results/asap7/trg_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fill cells are removed before the new cells are placed and filled in again after routing"
+
+# Targets of the ECO, set from the netlist comparison of the patched RTL
+# with the routed 1.0 top: the patch's 615 cells and two lockup latches,
+# with up to 40% more for the buffers of two repair rounds; and the nets
+# that the patch and the scan stitch edit (about 1,000) with those of the
+# repair, about 1.5 times the 1,236 nets that sign-off counted on a first
+# trial of one round. No cell of 1.0 moves or is removed.
+[[goal]]
+figure = "cells_added"
+max    = 870
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1850
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
 
 # ============================================================================
 # Modes

@@ -119,17 +119,28 @@ ECO_RESULTS     := $(ECO_WORK)/results/asap7/trg_top/base
 ECO_ORFS_LAYOUT  = $(call eco_orfs,$(ECO_WORK))
 
 $(ECO_STAMPS)/layout.hash: $(ECO_STAMPS)/diff.done FORCE
-	$(call eco_hash,$(ECO_PATCH) $(TOP_FLOW)_eco/eco.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+	$(call eco_hash,$(ECO_PATCH) $(TOP_FLOW)_eco/eco.tcl $(TOP_FLOW)/eco_extract.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_RESULTS)/scan_chains.txt sdc/trg_top/flow.sdc sdc/trg_top/clocks_ports.sdc flow/common/route_layers.tcl \
 	  flow/common/route_threads.mk,route threads $(ROUTE_THREADS))
+
+# Two rounds: the patch with its repair on estimated wires, and a repair on
+# the extraction of the first round's routing, which 1.0's extraction
+# script writes in a session of its own
+ECO_ROUND = $(ECO_ORFS_LAYOUT) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)_eco/eco.tcl \
+  ECO_SDC=sdc/trg_top/flow.sdc
 
 $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.hash
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(ECO_ORFS_LAYOUT) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)_eco/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ECO_ROUND) RUN_LOG_NAME_STEM=eco_patch ECO_PATCH=$(ECO_PATCH) \
 	    ECO_INPUT_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	    ECO_SDC=sdc/trg_top/flow.sdc ECO_PATCH=$(ECO_PATCH) \
 	    ECO_CHAINS_IN=$(TOP_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
+	    ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_patch.odb
+	$(ECO_ORFS_LAYOUT) run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
+	    ECO_INPUT_ODB=$(ECO_RESULTS)/6_1_patch.odb ECO_SPEF=$(ECO_RESULTS)/6_1_patch.spef \
+	    ECO_NETLIST=$(ECO_RESULTS)/6_1_patch.v
+	$(ECO_ROUND) RUN_LOG_NAME_STEM=eco_repair ECO_PATCH= ECO_OWN_CELLS=$(ECO_RESULTS)/6_1_patch.cells.txt \
+	    ECO_INPUT_ODB=$(ECO_RESULTS)/6_1_patch.odb ECO_SPEF=$(ECO_RESULTS)/6_1_patch.spef \
 	    ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	touch $@
@@ -184,13 +195,14 @@ eco-report: $(ECO_REPORTS)/eco.txt
 eco-picture: $(ECO_REPORTS)/eco_area.png
 
 $(ECO_REPORTS)/eco.txt: $(ECO_STAMPS)/layout.done
-	grep -h '^ECO ' $(ECO_WORK)/logs/asap7/trg_top/base/eco.log > $@
+	grep -h '^ECO ' $(ECO_WORK)/logs/asap7/trg_top/base/eco_patch.log | sed 's/^ECO /ECO patch /' > $@
+	grep -h '^ECO ' $(ECO_WORK)/logs/asap7/trg_top/base/eco_repair.log | sed 's/^ECO /ECO repair /' >> $@
 	grep -h -E '^(registers|gates|pins|endpoints|nets|patterns)' $(ECO_REPORTS)/diff.txt | sed 's/^/DIFF /' >> $@
 
 $(ECO_REPORTS)/eco_area.png: $(ECO_STAMPS)/final.done $(TOP_FLOW)_eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ECO_ORFS_LAYOUT) run RUN_SCRIPT=$(TOP_FLOW)_eco/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(ECO_RESULTS)/6_final.odb \
-	  PICTURE_CELLS=$(ECO_RESULTS)/6_1_fill.cells.txt PICTURE_FILE=$@
+	  PICTURE_CELLS="$(ECO_RESULTS)/6_1_patch.cells.txt $(ECO_RESULTS)/6_1_fill.cells.txt" PICTURE_FILE=$@
 
 # ============================================================================
 # Hand-off views of release 1.1

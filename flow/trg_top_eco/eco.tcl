@@ -2,12 +2,26 @@
 # eco.tcl  Functional ECO of release 1.1 on the routed top
 # ============================================================================
 
-# Repair stops at the routed 1.0 top's own slack in this session's view,
-# which mixes both corners: 1.0 reads +4.9 ps setup and +1.2 ps hold here
-# where its sign-off read +4.9 ps and +15.0 ps. A larger margin would
-# repair hundreds of 1.0 endpoints that sign-off passed.
+# The ECO runs in two rounds. The first applies the patch, repairs on
+# placement estimates for the new nets and routes them. The second repairs
+# again on the extraction of the first round's routing (from a session of
+# its own), where the first round's estimates read the new nets' slew and
+# delay short: its trial routed 47 pins over the slew limit and 20
+# endpoints 97 ps short of setup at sign-off. Only the nets that the second
+# round edits are routed again.
+set patching [expr {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""}]
+
+# Hold is repaired to 0 ps in this session's view, which mixes both
+# corners: the routed 1.0 top reads +1.2 ps hold here where its sign-off
+# read +15.0 ps, and a margin of 15 ps put 362 hold buffers on 1.0
+# endpoints that sign-off had passed. Setup is repaired to 20 ps, since
+# this view read 11 ps more than sign-off on the 1.0 ECO's extraction. The
+# first round also repairs slew and capacitance with 20% margins on the
+# estimated nets.
 set hold_margin  0
-set setup_margin 5
+set setup_margin 20
+set slew_margin  [expr {$patching ? 20 : 0}]
+set cap_margin   [expr {$patching ? 20 : 0}]
 set leaf_limit   3
 set first_chain  32
 set chain_count  4
@@ -59,15 +73,9 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 proc report_paths {label} {
-    foreach {delay name} {max setup min hold} {
-        utl::teeStringBegin
-        report_checks -path_delay $delay -group_path_count 5 -format end
-        foreach line [split [utl::teeStringEnd] \n] {
-            if {[regexp {^\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line]} {
-                puts "ECO $label $name path $line"
-            }
-        }
-    }
+    global stem
+    report_checks -path_delay max -group_path_count 10 -format end > $stem.$label.setup.txt
+    report_checks -path_delay min -group_path_count 10 -format end > $stem.$label.hold.txt
 }
 
 proc report_figures {label} {
@@ -111,7 +119,7 @@ timed remove_fillers {
 
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation]]
+    dict set before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [[$inst getMaster] getName]]
 }
 set signatures [net_signatures $block]
 
@@ -120,6 +128,8 @@ timed grt_start {
     source flow/common/route_layers.tcl
     global_route -start_incremental
 }
+
+if {$patching} {
 
 # ============================================================================
 # Patch
@@ -398,46 +408,61 @@ proc clock_root {net} {
     return ""
 }
 
-set leaves [dict create]
+# Distance of a flop to a leaf is measured to the leaf's nearest sink, so
+# that the new sink adds little wire. Pairs are taken from the nearest up,
+# which keeps every flop near its leaf.
+set sinks [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || ![string match u_trg_cfg.* [$inst getName]]
-            || [lsearch -exact $new_flops $inst] >= 0} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
-        continue
+    if {$net ne "NULL"} {
+        dict lappend sinks [$net getName] [centre [$inst getBBox]]
     }
+}
+set leaves [dict create]
+dict for {name places} $sinks {
+    set net [$block findNet $name]
     if {[clock_root $net] eq "clk"} {
-        dict set leaves [$net getName] [list $net [net_location $net] 0]
+        dict set leaves $name [list $net $places 0]
     }
 }
 if {[dict size $leaves] == 0} {
-    utl::error FLW 977 "ECO: no leaf of the register tree at the configuration block"
+    utl::error FLW 977 "ECO: no leaf of the register tree"
 }
-set clock_leaves [dict create]
+set pairs {}
 foreach inst $new_flops {
     lassign [centre [$inst getBBox]] x y
-    set best ""
-    set distance Inf
     dict for {name entry} $leaves {
-        lassign $entry net place added
-        if {$added >= $leaf_limit} {
-            continue
+        set distance Inf
+        foreach place [lindex $entry 1] {
+            set distance [expr {min($distance, abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y))}]
         }
-        set step [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        if {$step < $distance} {
-            set best $name
-            set distance $step
+        if {$distance < 40 * $dbu} {
+            lappend pairs [list $distance [$inst getName] $name]
         }
     }
-    if {$best eq ""} {
-        utl::error FLW 977 "ECO: every leaf already has $leaf_limit new sinks"
+}
+set clock_leaves [dict create]
+set clocked [dict create]
+foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance flop name
+    set entry [dict get $leaves $name]
+    if {[dict exists $clocked $flop] || [lindex $entry 2] >= $leaf_limit} {
+        continue
     }
-    lassign [dict get $leaves $best] net place added
-    [$inst findITerm CLK] connect $net
-    dict set leaves $best [list $net $place [expr {$added + 1}]]
-    dict incr clock_leaves $best
+    [[$block findInst $flop] findITerm CLK] connect [lindex $entry 0]
+    lset entry 2 [expr {[lindex $entry 2] + 1}]
+    dict set leaves $name $entry
+    dict set clocked $flop $name
+    dict incr clock_leaves $name
+    puts [format "ECO clock %s on %s, %.1f um from its nearest sink" $flop $name [expr {$distance / double($dbu)}]]
+}
+foreach inst $new_flops {
+    if {![dict exists $clocked [$inst getName]]} {
+        utl::error FLW 977 "ECO: no leaf with room within 40 um of [$inst getName]"
+    }
 }
 puts "ECO clock: [llength $new_flops] flops on [dict size $clock_leaves] of [dict size $leaves] leaves"
 dict for {name added} $clock_leaves {
@@ -631,7 +656,9 @@ set new_latches {}
 for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $best_order $index]
     lassign [lindex [dict get $links $index $chain] 0] after link tail latch
-    # Nearest-neighbour walk from the entry before the group
+    # Nearest-neighbour walk from the entry before the group. A flop of the
+    # same leaf as the last one goes first, so that the chain changes leaf
+    # as seldom as it can and shift hold stays within one leaf.
     set pending [lindex $groups $index]
     lassign [centre [[$block findInst $after] getBBox]] x y
     set order {}
@@ -641,6 +668,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set slot 0
         foreach entry $pending {
             set step [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {[llength $order] && [dict get $clocked [[lindex $entry 0] getName]] ne [dict get $clocked [[lindex $order end] getName]]} {
+                set step [expr {$step + 1e9}]
+            }
             if {$step < $distance} {
                 set pick $slot
                 set distance $step
@@ -717,15 +747,18 @@ foreach line $report_lines {
 }
 close $stream
 
+}
+
 global_connect
 report_figures patched
+report_paths patched
 
 # ============================================================================
 # Repair
 # ============================================================================
 
 timed repair_design {
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
 timed repair_timing {
@@ -734,6 +767,35 @@ timed repair_timing {
 
 report_figures repaired
 report_paths repaired
+
+# A cell of 1.0 that the repair gave another size goes back to its own, so
+# that none has to move. A change of threshold flavor keeps the layout and
+# stays. The cells that the ECO added in an earlier round are its own and
+# keep their new sizes.
+set own [dict create]
+if {[info exists ::env(ECO_OWN_CELLS)] && $::env(ECO_OWN_CELLS) ne ""} {
+    set stream [open $::env(ECO_OWN_CELLS)]
+    foreach name [split [read $stream] \n] {
+        if {$name ne ""} {
+            dict set own $name 1
+        }
+    }
+    close $stream
+}
+set reverted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict exists $own $name]} {
+        continue
+    }
+    lassign [dict get $before $name] old_footprint old_location old_master
+    if {$old_footprint ne [footprint [$inst getMaster]]} {
+        puts "ECO size of $name back from [[$inst getMaster] getName] to $old_master"
+        replace_cell $name $old_master
+        incr reverted
+    }
+}
+puts "ECO cells of 1.0 given back their size $reverted"
 
 timed legalize {
     legalize

@@ -7,13 +7,15 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set names {}
-set stream [open $::env(PICTURE_CELLS)]
-foreach line [split [read $stream] \n] {
-  if {[string trim $line] ne ""} {
-    lappend names [string trim $line]
+foreach path $::env(PICTURE_CELLS) {
+  set stream [open $path]
+  foreach line [split [read $stream] \n] {
+    if {[string trim $line] ne ""} {
+      lappend names [string trim $line]
+    }
   }
+  close $stream
 }
-close $stream
 
 # Area of the new cells with a margin of 10 um
 set x0 Inf
