@@ -413,3 +413,27 @@ from the typical view at every corner, as the comment in each Liberty header
 notes. The LEF ``SIZE`` is the bounding box of the L, and because the ASAP7
 technology LEF defines no overlap layer, a placer that checks overlaps by
 that box sees the notch as taken.
+
+9 Release 1.1
+=============
+
+Release 1.1 adds the trigger position register ``TRIG_POS`` at 0x0004 and
+0x0005 and moves the revision byte of ``ID`` to 02 (32'h5452_4702), so
+software can tell the two releases apart (Cassino-TRG interface, sections
+6.6 and 12). The change is an ECO on the routed top of release 1.0. The
+outline, the pins and their order, the tiles, the SRAMs and the place of
+every cell of release 1.0 are kept, so the LEF abstract is unchanged and
+the block drops into the same slot.
+
+The port budgets, the clock and the reset behaviour at the pins are those
+of release 1.0. The 64 new flops hang on existing leaves of the top's
+register tree, at most three on a leaf, and no clock buffer is added, so
+the insertion delay at ``clk`` stays within the figures of section 4 to the
+precision of the skew check (run R23 gives the readings). The four top scan
+chains are 16 flops longer (1,029, 1,029, 1,029 and 1,028), still shorter
+than the tile chains of 1,340, so the shift length of a full load does not
+change. The scan definition files of the 1.1 views list the new flops.
+
+``make handoff-eco`` writes the views of release 1.1 into
+``build/handoff_eco`` from the ECO's database and its sign-off run, with
+the checks of section 8.1.

@@ -1091,9 +1091,11 @@ top's extracted parasitics on every net that the ECO does not edit. The
 repair stops at 5 ps of setup and 0 ps of hold in its own view, which mixes
 both corners and reads 1.0's hold at +1.2 ps where sign-off reads +15.0 ps.
 A larger margin repairs hundreds of 1.0 endpoints that sign-off passed.
-Only the nets whose pins changed are routed again. The clock nets among them
-get the tree builder's double-spacing rule back, which the ECO of 1.0 took
-off every clock net before its routing.
+Only the nets whose pins changed are routed again. The clock leaves that
+take new flops are among them and are routed at single spacing, as every
+net that the ECO of 1.0 routed: with the tree builder's double-spacing rule
+put back on those 22 leaves alone, the route stalled at 529 violations
+beside the patch (run R23).
 
 12.5 Sign-off
 -------------

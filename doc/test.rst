@@ -160,7 +160,9 @@ The 36 channels are listed below. Channel 4k+j carries chain j of tile k
 The length is the number of scan flops, which is also the number of shift
 cycles, because the lockup latches add none. The tile chains hold
 5,360 / 4 = 1,340 flops (Cassino-TRG specification, section 7.1), and the
-top chains share the top's 4,051 scan flops as stitched (runs table, R13).
+top chains share the top's 4,115 scan flops of release 1.1: the 4,051 of
+release 1.0 as stitched (runs table, R13) and the 64 flops of the trigger
+position, 16 on each top chain (section 3.5).
 Every flop is ``SDFHx1``, whose only output is ``QN``, so the data is
 inverted at every flop. ``scan_out`` is therefore inverted against
 ``scan_in`` on a chain of odd length.
@@ -200,10 +202,10 @@ Channel  Input          Output          Carries           Flops   Latches  Outpu
 29       scan_in[29]    scan_out[29]    u_tile7 chain 1   1,340   2        true
 30       scan_in[30]    scan_out[30]    u_tile7 chain 2   1,340   2        true
 31       scan_in[31]    scan_out[31]    u_tile7 chain 3   1,340   2        true
-32       scan_in[32]    scan_out[32]    top               1,013   1        inverted
-33       scan_in[33]    scan_out[33]    top               1,013   1        inverted
-34       scan_in[34]    scan_out[34]    top               1,013   43       inverted
-35       scan_in[35]    scan_out[35]    top               1,012   75       true
+32       scan_in[32]    scan_out[32]    top               1,029   1        inverted
+33       scan_in[33]    scan_out[33]    top               1,029   1        inverted
+34       scan_in[34]    scan_out[34]    top               1,029   44       inverted
+35       scan_in[35]    scan_out[35]    top               1,028   76       true
 =======  =============  ==============  ================  ======  =======  ==========
 
 The ordered list of cells on each channel is not kept in the repository.
@@ -216,7 +218,7 @@ table.
 
 Every lockup latch is a ``DLL`` cell (``DLLx1`` as stitched, which repair
 may size up), transparent while its clock is low, so a bit launched at a
-rising edge passes it at the falling edge. The 184 latches stand at the
+rising edge passes it at the falling edge. The 186 latches stand at the
 positions below.
 
 .. list-table::
@@ -243,6 +245,10 @@ positions below.
      - ``scan_lockup_<c>_out``
      - 32 to 35
      - 4
+   * - After the 16 trigger position flops of a top chain, where the next flop is behind a clock gate (release 1.1)
+     - ``scan_lockup_eco_<c>``
+     - 34 and 35
+     - 2
 
 The latches of the tile channels and the last latch of each top chain are
 clocked by ungated ``clk``, from clock branches of their own. A top
@@ -337,6 +343,21 @@ The target stops and writes no file when a chain is broken or branches, when
 a ``scan_in`` or ``scan_out`` port is missing, when a cell or a line of the
 tile's file cannot be read, when a scan flop or latch is on no channel, or
 when a flop's ``SE`` is not driven from ``scan_en``.
+
+3.5 Release 1.1
+---------------
+
+The 64 flops of the trigger position (48 of ``u_trg_cfg.trig_pos`` and 16
+of ``u_trg_cfg.trig_pos_high``) join the top chains in four groups of 16,
+one group a chain, each group in one piece between two entries of the
+release 1.0 chain. On channels 32 and 33 a group follows a flop of the
+ungated register tree and precedes another. On channels 34 and 35 it
+follows an existing lockup latch and ends in a new one
+(``scan_lockup_eco_<c>``), because the flop after it is behind a clock
+gate. The definition files of ``make handoff-eco`` list the new flops in
+their places. A group holds an even number of flops, so no channel's output
+inversion changes.
+
 
 4 Memory BIST
 =============

@@ -140,6 +140,7 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.hash
 	    ECO_INPUT_ODB=$(ECO_RESULTS)/6_1_patch.odb ECO_SPEF=$(ECO_RESULTS)/6_1_patch.spef \
 	    ECO_NETLIST=$(ECO_RESULTS)/6_1_patch.v
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=eco_repair ECO_PATCH= ECO_OWN_CELLS=$(ECO_RESULTS)/6_1_patch.cells.txt \
+	    ECO_ROUTE_REPORT=$(ECO_RESULTS)/6_1_patch.drc.rpt \
 	    ECO_INPUT_ODB=$(ECO_RESULTS)/6_1_patch.odb ECO_SPEF=$(ECO_RESULTS)/6_1_patch.spef \
 	    ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

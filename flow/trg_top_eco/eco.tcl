@@ -129,6 +129,25 @@ timed grt_start {
     global_route -start_incremental
 }
 
+# New and resized cells are legalized with every unchanged cell locked
+proc legalize {} {
+    global before
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [$inst getMaster]]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 if {$patching} {
 
 # ============================================================================
@@ -342,23 +361,6 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-proc legalize {} {
-    global before
-    set block [ord::get_db_block]
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [$inst getMaster]]
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
 
 timed place_new {
     legalize
@@ -846,35 +848,59 @@ dict for {name pins} [net_signatures $block] {
     }
     dict set touched $name 1
 }
+# The first round's router may stop with a few violations, and the second
+# round routes the signal nets in them again, with the nets that it edits
+# itself. On R23's first round one short remained after 16 passes.
+if {!$patching && [info exists ::env(ECO_ROUTE_REPORT)] && $::env(ECO_ROUTE_REPORT) ne ""} {
+    set stream [open $::env(ECO_ROUTE_REPORT)]
+    set report [read $stream]
+    close $stream
+    set rerouted 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched $name]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched $name 1
+        incr rerouted
+    }
+    puts "ECO nets routed again for the first round's violations $rerouted"
+}
 puts "ECO nets to route [dict size $touched]"
 
 # The routed 1.0 top carries no non-default rule on any net: its ECO took
 # the tree builder's double spacing off all 243 clock nets before routing,
-# after the router had kept hundreds of spacing violations between the
-# rails and clock nets that it had not been asked to reroute. Here the rule
-# goes back on the clock nets that this ECO reroutes, and only on those, so
-# that their new segments are drawn at double spacing while the drawn wires
-# of the other clock nets are left as they are.
-set rule [lindex [$block getNonDefaultRules] 0]
-if {$rule eq "NULL" || $rule eq ""} {
-    utl::error FLW 984 "ECO: the routed top holds no non-default rule of the tree builder"
-}
+# after the router had kept hundreds of M1 and M2 spacing violations
+# between the rails and clock nets that it had not been asked to reroute
+# (R21). With the rule put back on the 22 clock leaves that this ECO
+# reroutes, and on those alone, those violations did not come back, but
+# the route stalled at 529 violations (M2 and M3 shorts and end-of-line
+# spacing beside the patch) in its fifth and sixth passes, where the same
+# edits without the rule reached 0 (R23). ECO_CLOCK_RULE = 1 puts it back.
 set ruled 0
-dict for {name value} $touched {
-    set net [$block findNet $name]
-    set clock [string match clknet_* $name]
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
-            set clock 1
+if {[info exists ::env(ECO_CLOCK_RULE)] && $::env(ECO_CLOCK_RULE)} {
+    set rule [lindex [$block getNonDefaultRules] 0]
+    if {$rule eq "NULL" || $rule eq ""} {
+        utl::error FLW 984 "ECO: the routed top holds no non-default rule of the tree builder"
+    }
+    dict for {name value} $touched {
+        set net [$block findNet $name]
+        set clock [string match clknet_* $name]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
+                set clock 1
+            }
+        }
+        if {$clock} {
+            $net setNonDefaultRule $rule
+            incr ruled
         }
     }
-    if {$clock} {
-        $net setNonDefaultRule $rule
-        incr ruled
-        puts "ECO clock net $name routed with [$rule getName]"
-    }
 }
-puts "ECO non-default rule [$rule getName] on $ruled rerouted clock nets"
+puts "ECO clock nets rerouted with the double-spacing rule $ruled"
 
 timed grt_end {
     global_route -end_incremental
@@ -936,8 +962,11 @@ puts "ECO supply pins connected $supplied"
 
 write_db $::env(ECO_OUTPUT_ODB)
 
-if {$violations} {
+if {$violations && !$patching} {
     utl::error FLW 982 "$violations router violations after the ECO"
+}
+if {$violations} {
+    puts "ECO first round ends with $violations router violations, which the second round routes again"
 }
 if {![regexp {Found 0 net violations} $antennas]} {
     utl::error FLW 983 "Antenna violations after the ECO"

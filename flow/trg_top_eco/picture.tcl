@@ -43,12 +43,12 @@ set area [list [expr {$x0 / double($dbu) - 10}] [expr {$y0 / double($dbu) - 10}]
                [expr {$x1 / double($dbu) + 10}] [expr {$y1 / double($dbu) + 10}]]
 puts "picture area $area um, $found new cells"
 
-# The new cells are highlighted over the placement, with the routing of
-# the signal layers shown faintly
+# The new cells are highlighted over the placement. The wires are left
+# out, since the routing over the area hides every cell.
 gui::show {
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
   foreach name $names {

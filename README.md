@@ -22,6 +22,15 @@ figure, at lockup latches that borrow time; +16.9 ps at the worst flop
 endpoint) and hold +15.0 ps (FF); `signoff run --release` passed on both levels against the
 figures of that run. `signoff/pending` is empty.
 
+**Release 1.1 is not signed off yet.** It adds the trigger position
+register (`TRIG_POS` at 0x0004 and 0x0005, ID revision 02) as a
+functional ECO on the routed 1.0 top: patches in `eco/` that `make
+eco-src` applies to a copy of the sources, a netlist comparison that
+proves every function it reuses, and a scripted ECO stage with its own
+sign-off configuration, `signoff/trg_top_eco.toml`. The stage and its
+sign-off have run on R22's 1.0 databases (run R23, below), not yet from
+a clean checkout, and no commit is release 1.1.
+
 **Release 1.0** is the commit that records R22 and its release runs
 (message "Release 1.0: ..."). Its design, constraints and flow are those of
 262b04d; it adds the records, the recorded figures in `runs/signoff.csv`,
@@ -103,8 +112,8 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The checks of every landing (CI): model self-test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only design,coverage` on the tile, the tile through placement with `signoff run --early` and the floorplan check, and the top's synthesis with `signoff run --early` |
-| `make signoff` | Both levels from RTL to GDS, `signoff run` on the tile and then the top, and the project's own checks below; summary in `build/signoff_all/summary.txt`. `SIGNOFF_FROM=STEP` and `SIGNOFF_TO=STEP` run part of it |
+| `make test` | The checks of every landing (CI): model self-test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only design,coverage` on the tile, the tile through placement with `signoff run --early` and the floorplan check, the top's synthesis with `signoff run --early`, and the same bench checks on the patched sources of release 1.1 (`make bench-eco`) |
+| `make signoff` | Both levels from RTL to GDS, `signoff run` on the tile and then the top, and the project's own checks below, then release 1.1's ECO on the routed top with its own sign-off and checks; summary in `build/signoff_all/summary.txt`. `SIGNOFF_FROM=STEP` and `SIGNOFF_TO=STEP` run part of it |
 | `make place` | Both levels from RTL through detailed placement, the top on the tile's early views |
 | `make tile-final tile-abstract` | The tile to GDS, and its LEF and Liberty views (slow, typical, fast, one session each) from the routed tile |
 | `make top-final` | The top to GDS on the tile's routed views |
@@ -114,6 +123,10 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | `make vt-share` | SLVT share of each level (at most 35%) |
 | `make floorplan-check-routed` | Utilization, outline, pins, layers, channels, keep-outs and chain lengths of both routed levels |
 | `make scan-sim` | Shift through all 36 scan channels and MBIST on all 16 SRAMs through the TAP, on the routed netlists |
+| `make eco-final` | Release 1.1: the patched sources, their synthesis, the netlist comparison and the ECO on the routed 1.0 top, to GDS (`build/trg_top_eco`) |
+| `make signoff-eco`, `make eco-checks` | `signoff run` on `signoff/trg_top_eco.toml`, and the project's checks on the ECO's database (flat, skew, Vt share, floorplan and chains, scan and MBIST simulation, four-state check of the patched RTL) |
+| `make bench-eco` | The ECO configuration's design, bench, mutants and coverage on the patched RTL, and the loaded-start bench of the trigger position (CI) |
+| `make handoff-eco` | The hand-off views of release 1.1 in `build/handoff_eco`, from the ECO's database |
 | `make handoff` | The hand-off views of `trg_top` in `build/handoff`: merged GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, one SDC a mode, and a SHA-256 manifest that names the commit; each SDC is read back to equal slacks, the LEF is compared with the GDS (outline, pin shapes, labels) and the slow and fast Liberty models' port timing with the top's sign-off run (both added after release 1.0) |
 | `make floorplan-check-top` | The floorplan check on the placed top |
 | `make model-test` | The reference model's self-test |
@@ -121,9 +134,10 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | `make workload` | Writes the workload vectors in `tests/cases/workload` again |
 
 Build products go to `build/`, which may be a link to a cache folder. Stages
-are redone when the content of their inputs changes. `make test` took 16
-minutes from a fresh clone with an empty `build/` and an empty `HOME` on the
-15-core build machine (commit 2578ece).
+are redone when the content of their inputs changes. `make test` took
+15 min 25 s from a fresh clone of 08a7b7c with an empty `build/` and an
+empty `HOME` on the 15-core build machine, with the ECO's detailed routing
+running beside it on three to four cores.
 
 `make signoff` ran from a fresh clone of 262b04d with an empty `build/` in
 3 h 26 min on the 15-core build machine (R22): the tile to GDS in 76 min
