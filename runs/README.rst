@@ -253,3 +253,14 @@ typical-only model or on estimated power are estimates.
      - top: 8,603, 784, 462, 1, 0 by pass (52 min); ECO 321 nets, 1,803, 33, 6, 0
      - skew 77.2 ps (SS), 70.5 ps (FF); worst slew 0.310 ns; top 144,830 um2
      - r22_clean_signoff.rst
+   * - R23
+     - e0da01b
+     - top (release 1.1 ECO on R22's 1.0 top)
+     - ECO stage, two rounds, to GDS; signoff run on trg_top_eco: SIGNOFF FAIL (28 passed; slack, electrical, drc open); skew, vt-share, floorplan pass on its database
+     - -20.5 (one endpoint, func SS)
+     - -20.5
+     - pass at every mode and corner
+     - 0
+     - round 1: 8,255 to 1 in 16 passes; round 2: 2,469 to 0 in 11 passes; drc not judged (GDS deleted)
+     - 761 cells added (64 flops), 0 moved; 3 slew pins, worst 0.360 ns; skew 81.5 ps (SS)
+     - r23_eco_trigger_position.rst

@@ -74,7 +74,7 @@ close $stream
 # of the top alone takes the mean over the top's own registers
 set stream [open $report a]
 lassign [::clock_arrival::measure clk] name pins means
-dict for {corner mean} $means {
+dict for {arrival_corner mean} $means {
   puts $stream "clk_mean_ps   [format %.1f [sta::time_sta_ui $mean]] over [dict size $pins] register clock pins"
 }
 set by_name {}

@@ -28,8 +28,15 @@ functional ECO on the routed 1.0 top: patches in `eco/` that `make
 eco-src` applies to a copy of the sources, a netlist comparison that
 proves every function it reuses, and a scripted ECO stage with its own
 sign-off configuration, `signoff/trg_top_eco.toml`. The stage and its
-sign-off have run on R22's 1.0 databases (run R23, below), not yet from
-a clean checkout, and no commit is release 1.1.
+sign-off have run on R22's 1.0 databases (run R23), not yet from a clean
+checkout, and no commit is release 1.1. In R23 the sign-off of
+`trg_top_eco` passed 28 checks, among them equivalence with the patched
+RTL, gate-level simulation of the one testbench on the ECO's netlist, the
+frozen 1.0 placement, pins and outline, LVS and the clock checks, and the
+skew, SLVT and floorplan checks passed on its database (skew 81.5 ps at
+SS). Setup missed by 20.5 ps at one endpoint, three pins stood over the
+slew limit (0.360 ns) and DRC was not judged; these stand in
+`signoff/pending`.
 
 **Release 1.0** is the commit that records R22 and its release runs
 (message "Release 1.0: ..."). Its design, constraints and flow are those of
@@ -156,6 +163,7 @@ from. `make handoff` then writes the hand-off views in about 8 minutes.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
+| `eco/` | Patches of release 1.1 to the RTL, testbench and model, applied to a copy by `make eco-src` |
 | `tb/` | Self-checking testbench and the SRAM simulation model |
 | `model/` | Python reference model and the workload generator |
 | `tests/cases/` | Test inputs written by the project (workload vectors) |
@@ -164,4 +172,4 @@ from. `make handoff` then writes the hand-off views in about 8 minutes.
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `scripts/` | The project's own checks |
 | `doc/` | Specification, interface, design review and integration notes |
-| `runs/` | Table of runs, run records and layout pictures of both levels (`trg_top_routed.png`, `trg_tile_routed.png`) |
+| `runs/` | Table of runs, run records and layout pictures of both levels (`trg_top_routed.png`, `trg_tile_routed.png`) and of the release 1.1 ECO (`trg_top_eco_area.png`) |
