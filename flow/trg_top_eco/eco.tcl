@@ -129,15 +129,31 @@ timed grt_start {
     global_route -start_incremental
 }
 
-# New and resized cells are legalized with every unchanged cell locked
+# The cells that the ECO added in an earlier round, which may be resized
+# and moved like new ones
+set own [dict create]
+if {[info exists ::env(ECO_OWN_CELLS)] && $::env(ECO_OWN_CELLS) ne ""} {
+    set stream [open $::env(ECO_OWN_CELLS)]
+    foreach name [split [read $stream] \n] {
+        if {$name ne ""} {
+            dict set own $name 1
+        }
+    }
+    close $stream
+}
+
+# New cells are legalized with every cell of 1.0 locked, resized in place or
+# not, and the ECO's own cells of an earlier round locked unless resized
 proc legalize {} {
-    global before
+    global before own
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [$inst getMaster]]
-                && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        if {![dict exists $own $name] || [lindex [dict get $before $name] 0] eq [footprint [$inst getMaster]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -770,34 +786,52 @@ timed repair_timing {
 report_figures repaired
 report_paths repaired
 
-# A cell of 1.0 that the repair gave another size goes back to its own, so
-# that none has to move. A change of threshold flavor keeps the layout and
-# stays. The cells that the ECO added in an earlier round are its own and
-# keep their new sizes.
-set own [dict create]
-if {[info exists ::env(ECO_OWN_CELLS)] && $::env(ECO_OWN_CELLS) ne ""} {
-    set stream [open $::env(ECO_OWN_CELLS)]
-    foreach name [split [read $stream] \n] {
-        if {$name ne ""} {
-            dict set own $name 1
+# A cell of 1.0 that the repair gave another size keeps it where the new
+# size fits in its place, and goes back to its own size where it would
+# overlap a neighbour, so that no 1.0 cell has to move. A change of
+# threshold flavor keeps the layout and stays. The cells that the ECO added
+# in an earlier round are its own and keep their new sizes. In R23 the
+# stage gave every resized 1.0 cell its size back, which left three slew
+# pins on 1.0 nets.
+proc fits_in_place {inst} {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set bounds [$other getBBox]
+        if {[$bounds xMin] < $x1 && [$bounds xMax] > $x0 && [$bounds yMin] < $y1 && [$bounds yMax] > $y0} {
+            return 0
         }
     }
-    close $stream
+    return 1
 }
+
 set reverted 0
+set resized_in_place 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict exists $own $name]} {
         continue
     }
     lassign [dict get $before $name] old_footprint old_location old_master
-    if {$old_footprint ne [footprint [$inst getMaster]]} {
-        puts "ECO size of $name back from [[$inst getMaster] getName] to $old_master"
-        replace_cell $name $old_master
-        incr reverted
+    if {$old_footprint eq [footprint [$inst getMaster]]} {
+        continue
     }
+    if {[fits_in_place $inst]} {
+        puts "ECO size of $name from $old_master to [[$inst getMaster] getName] in place"
+        incr resized_in_place
+        continue
+    }
+    puts "ECO size of $name back from [[$inst getMaster] getName] to $old_master"
+    replace_cell $name $old_master
+    incr reverted
 }
-puts "ECO cells of 1.0 given back their size $reverted"
+puts "ECO cells of 1.0 resized in place $resized_in_place, given back their size $reverted"
 
 timed legalize {
     legalize
