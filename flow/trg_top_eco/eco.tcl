@@ -7,8 +7,10 @@
 # again on the extraction of the first round's routing (from a session of
 # its own), where the first round's estimates read the new nets' slew and
 # delay short: its trial routed 47 pins over the slew limit and 20
-# endpoints 97 ps short of setup at sign-off. Only the nets that the second
-# round edits are routed again.
+# endpoints 97 ps short of setup at sign-off. The second round resizes
+# for setup and slew and buffers only what sizing cannot mend (see the
+# repair below). Only the nets that the second round edits are routed
+# again.
 set patching [expr {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""}]
 
 # Hold is repaired to 0 ps in this session's view, which mixes both
@@ -23,6 +25,9 @@ set setup_margin 20
 set slew_margin  [expr {$patching ? 20 : 0}]
 set cap_margin   [expr {$patching ? 20 : 0}]
 set leaf_limit   3
+# Wire capacitance of a new net without extraction, fF per um of its pins'
+# bounding box: the platform's M2 and M3 values with 10% for detours
+set wire_cap_per_um 0.19
 set first_chain  32
 set chain_count  4
 
@@ -775,24 +780,6 @@ report_paths patched
 # Repair
 # ============================================================================
 
-timed repair_design {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-}
-
-timed repair_timing {
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
-}
-
-report_figures repaired
-report_paths repaired
-
-# A cell of 1.0 that the repair gave another size keeps it where the new
-# size fits in its place, and goes back to its own size where it would
-# overlap a neighbour, so that no 1.0 cell has to move. A change of
-# threshold flavor keeps the layout and stays. The cells that the ECO added
-# in an earlier round are its own and keep their new sizes. In R23 the
-# stage gave every resized 1.0 cell its size back, which left three slew
-# pins on 1.0 nets.
 proc fits_in_place {inst} {
     set box [$inst getBBox]
     set x0 [$box xMin]
@@ -810,6 +797,191 @@ proc fits_in_place {inst} {
     }
     return 1
 }
+
+# A net that the repair creates, by a buffer or a clone, has no parasitics
+# in this session: the extraction does not hold it, and estimated
+# parasitics cannot be mixed with a read SPEF (EST-0104), so the timer takes
+# it as a wire load model without wire (EST-0027). In R23 the second round
+# buffered a 1.0 net of 18.8 fF into three nets that it then read without
+# wire, and read +23.0 ps where the routed result read -20.5 ps at sign-off
+# on that path. The first round, whose new nets are all of that kind,
+# repairs with buffers and margins. The second round, on the extraction of
+# the first round's routing, only resizes cells for setup and slew, which
+# keeps every net and its extracted wire, and buffers only for hold, whose
+# buffers sit beside their loads.
+proc slew_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# The sizes of one function and threshold flavor, by the kit's names
+# (function, drive, flavor) and the same pins, narrowest first. Cells with
+# a clock pin keep their size, so that no clock arrival moves.
+proc master_family {name} {
+    if {![regexp {^(.+?)x(p?[0-9][0-9p]*f?)_ASAP7_75t_(L|R|SL)$} $name -> function drive flavor]} {
+        return ""
+    }
+    return [list $function $flavor]
+}
+
+proc master_pins {master} {
+    lsort [lmap mterm [$master getMTerms] {$mterm getName}]
+}
+
+proc next_size {name} {
+    set db [ord::get_db]
+    set master [$db findMaster $name]
+    set family [master_family $name]
+    if {$family eq "" || "CLK" in [master_pins $master]} {
+        return ""
+    }
+    set best ""
+    foreach lib [$db getLibs] {
+        foreach other [$lib getMasters] {
+            set other_name [$other getName]
+            if {[master_family $other_name] ne $family || [$other getWidth] <= [$master getWidth]
+                    || [master_pins $other] ne [master_pins $master]} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $other_name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred && ($best eq "" || [$other getWidth] < [$best getWidth])} {
+                set best $other
+            }
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    return [$best getName]
+}
+
+proc size_for_slew {passes} {
+    global before own
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set pins [slew_violations]
+        set drivers [dict create]
+        foreach name $pins {
+            set pin [get_pins $name]
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            } else {
+                set driver ""
+                foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+                    if {[get_property $other direction] eq "output"} {
+                        set driver $other
+                    }
+                }
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            dict set drivers [$inst getName] $inst
+        }
+        set resized 0
+        dict for {name inst} $drivers {
+            set old [[$inst getMaster] getName]
+            set new [next_size $old]
+            if {$new eq ""} {
+                continue
+            }
+            replace_cell $name $new
+            if {[dict exists $before $name] && ![dict exists $own $name] && ![fits_in_place $inst]} {
+                replace_cell $name $old
+                continue
+            }
+            incr resized
+        }
+        puts "ECO slew pass $pass: [llength $pins] pins over, [dict size $drivers] drivers, $resized resized"
+        if {!$resized} {
+            break
+        }
+    }
+}
+
+if {$patching} {
+    timed repair_design {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+    timed repair_timing {
+        repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+    }
+} else {
+    timed size_for_slew {
+        size_for_slew 6
+    }
+    # What sizing leaves is buffered, on 1.0 drivers that cannot grow in
+    # place (a NAND2x1 of 1.0 that the patch gave 30 loads on the first
+    # trial's database). The nets that this creates get a wire capacitance
+    # from their pins' bounding box, which the timer uses in place of the
+    # missing extraction for the setup repair that follows.
+    set nets_before [dict create]
+    foreach net [$block getNets] {
+        dict set nets_before [$net getName] 1
+    }
+    timed repair_design {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+    set loaded 0
+    foreach net [$block getNets] {
+        if {[dict exists $nets_before [$net getName]] || [$net isSpecial]} {
+            continue
+        }
+        set x0 {}
+        foreach iterm [$net getITerms] {
+            lassign [centre [[$iterm getInst] getBBox]] x y
+            if {$x0 eq {}} {
+                lassign [list $x $y $x $y] x0 y0 x1 y1
+            }
+            set x0 [expr {min($x0, $x)}]
+            set y0 [expr {min($y0, $y)}]
+            set x1 [expr {max($x1, $x)}]
+            set y1 [expr {max($y1, $y)}]
+        }
+        if {$x0 eq {}} {
+            continue
+        }
+        set length [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+        set_load [expr {$length * $wire_cap_per_um}] [get_nets [$net getName]]
+        incr loaded
+    }
+    puts "ECO nets of the second round's buffers given an estimated wire load $loaded"
+    timed repair_timing {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    }
+    timed repair_hold {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+}
+
+report_figures repaired
+report_paths repaired
+
+# A cell of 1.0 that the repair gave another size keeps it where the new
+# size fits in its place, and goes back to its own size where it would
+# overlap a neighbour, so that no 1.0 cell has to move. A change of
+# threshold flavor keeps the layout and stays. The cells that the ECO added
+# in an earlier round are its own and keep their new sizes. In R23 the
+# stage gave every resized 1.0 cell its size back, which left three slew
+# pins on 1.0 nets.
 
 set reverted 0
 set resized_in_place 0
