@@ -54,6 +54,7 @@ bench:
 bench-eco: eco-src
 	$(SIGNOFF_RUN) signoff/trg_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench_eco
 	bash $(ECO_SRC)/tb/position_load.sh
+	flow/trg_top_eco/position_load_mutant.sh $(ECO_SRC)
 
 # ============================================================================
 # Placement of both levels

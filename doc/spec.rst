@@ -1086,11 +1086,32 @@ their last flop, because the flop after them is behind a clock gate.
 12.4 Repair and routing
 -----------------------
 
-Setup, hold, slew and capacitance are repaired at SS and FF with the routed
-top's extracted parasitics on every net that the ECO does not edit. The
-repair stops at 5 ps of setup and 0 ps of hold in its own view, which mixes
-both corners and reads 1.0's hold at +1.2 ps where sign-off reads +15.0 ps.
-A larger margin repairs hundreds of 1.0 endpoints that sign-off passed.
+The ECO repairs in two rounds, each at SS and FF, with the extracted
+parasitics of every net that it does not edit. A net that a repair creates
+has no extraction in that session, and estimated parasitics cannot be mixed
+with read ones, so the timer reads it without wire. The first round applies
+the patch, whose new nets are all of that kind, and repairs slew and
+capacitance with 20% margins, setup to 20 ps and hold to 0 ps in its own
+view. That view mixes both corners and reads 1.0's hold at +1.2 ps where
+sign-off reads +15.0 ps; a larger hold margin repairs hundreds of 1.0
+endpoints that sign-off passed. The first round's routing is then extracted
+in a session of its own, where the view of the new nets is real: on R22's
+top it read -70.2 ps of setup and 165 pins over the flow's slew limit of
+250 ps, against +21.2 ps and 2 pins before the route.
+
+The second round repairs on that extraction and only resizes cells, for
+slew and then for setup, so every net keeps its extracted wire and the view
+stays that of the routed nets. It buffers only a slew that sizing cannot
+mend, on a 1.0 net whose driver cannot grow in its place, and gives the few
+nets that this creates a wire capacitance from their pins' bounding box
+(0.19 fF/um). Hold is repaired with buffers beside their loads. A cell of
+1.0 that a round resizes keeps its new size where it fits in its place and
+goes back where it would overlap a neighbour, so no 1.0 cell moves; the
+ECO's own cells may grow and move. In R23 the second round still buffered
+freely: it split a 1.0 net of 18.8 fF into three nets that it read without
+wire, and its view read +23.0 ps of setup on a path that sign-off read at
+-20.5 ps on the routed result.
+
 Only the nets whose pins changed are routed again. The clock leaves that
 take new flops are among them and are routed at single spacing, as every
 net that the ECO of 1.0 routed: with the tree builder's double-spacing rule
