@@ -264,3 +264,14 @@ typical-only model or on estimated power are estimates.
      - round 1: 8,255 to 1 in 16 passes; round 2: 2,469 to 0 in 11 passes; drc not judged (GDS deleted)
      - 761 cells added (64 flops), 0 moved; 3 slew pins, worst 0.360 ns; skew 81.5 ps (SS)
      - r23_eco_trigger_position.rst
+   * - R24
+     - 81f062b
+     - top (release 1.1 ECO on R22's 1.0 top)
+     - ECO stage whose second round only resizes (and buffers only what sizing cannot mend), to GDS; signoff run on trg_top_eco: every check passes, failing only on its pending rows, which were removed; flat, skew, vt-share, floorplan, scan-sim and xcheck pass on its database; make handoff-eco
+     - +26.1 (flops, SS); 0 at lockup latches; flat +18.8
+     - 0 (sign-off)
+     - +3.4 (FF); flat +2.2 (FF)
+     - 0
+     - round 1: 8,255 to 1 in 16 passes; round 2: 2,230 to 0 in 8 passes; drc PASS
+     - 730 cells added, 0 moved; 0 slew pins; skew 81.5 ps (SS)
+     - r24_eco_sizing_round.rst

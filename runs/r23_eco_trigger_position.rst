@@ -234,7 +234,8 @@ Left open
 - The whole flow has not run from a clean checkout: 1.0 was not rebuilt,
   and the first round ran with the script before e0da01b.
 
-``runs/trg_top_eco_area.png`` shows the 727 cells of the first round
-highlighted on the routed top, drawn from sign-off's copy of the database:
+The picture ``runs/trg_top_eco_area.png`` of this run (since replaced by
+R24's) showed the 727 cells of the first round highlighted on the routed
+top, drawn from sign-off's copy of the database:
 the patch lies in one cluster beside the configuration block, and the
 scattered cells are repair buffers, most of them at tile pins.
