@@ -227,8 +227,10 @@ released design. The plan was changed as stated.
      - 48 bits over two read-only words, the high half held at the read of
        the low word, saturating at 2^48 - 1 (about 78 hours).
      - Loaded-start bench (``tb/position_load.sh`` of the patched sources):
-       carry, two-word read and saturation; testbench run trigger_position:
-       two-word read while the count runs
+       carry, two-word read and saturation, and it fails with the high
+       half's copy enabled outside the response state
+       (``flow/trg_top_eco/position_load_mutant.sh``); testbench run
+       trigger_position: two-word read while the count runs
    * - ER-4. Two planned checks could not run as written. A start value
        forced into the netlist is lost on the scan flops' QN outputs, and a
        gap in valid while armed cannot occur, since valid is the armed bit

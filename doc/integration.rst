@@ -428,8 +428,12 @@ the block drops into the same slot.
 The port budgets, the clock and the reset behaviour at the pins are those
 of release 1.0. The 64 new flops hang on existing leaves of the top's
 register tree, at most three on a leaf, and no clock buffer is added, so
-the insertion delay at ``clk`` stays within the figures of section 4 to the
-precision of the skew check (run R23 gives the readings). The four top scan
+the insertion delay at ``clk`` stays within the figures of section 4: the
+mean arrival at the top's registers reads 491.9 ps at SS and 297.6 ps at FF
+in sign-off of release 1.1, against 489.4 ps and 296.1 ps in release 1.0,
+and the ``clk`` port registers' skew stays at 20.3 ps (run R24). Hold at
+the top reads +3.4 ps at FF in sign-off (+15.0 ps in 1.0), at the scan
+input of a new flop, a shift path inside the block. The four top scan
 chains are 16 flops longer (1,029, 1,029, 1,029 and 1,028), still shorter
 than the tile chains of 1,340, so the shift length of a full load does not
 change. The scan definition files of the 1.1 views list the new flops.

@@ -518,3 +518,23 @@ faults in one group of four banks, were not run on the netlists. The checks
 were seen to fail, on the routed netlists of R16, with a wrong expectation for
 every result field and with the write enable of SRAM 11 cut in the netlist.
 The runs are repeated on the signed-off databases by ``make scan-sim``.
+
+5.1 Release 1.1
+---------------
+
+``make eco-scan-sim`` ran the same checks on the routed netlist of the
+release 1.1 ECO (run R24, on the 1.0 databases of R22), with the chain
+definitions that the ECO writes. All five passed. The top channels now read
+as follows, each with its 16 trigger position flops; the tile channels are
+unchanged.
+
+::
+
+    channel    length  measured  inverted   odd    ones out  result
+    32           1029      1029       yes   yes   1068/2108  PASS
+    33           1029      1029       yes   yes   1043/2108  PASS
+    34           1029      1029       yes   yes   1059/2108  PASS
+    35           1028      1028        no    no   1031/2108  PASS
+
+A group of 16 flops keeps each channel's inversion. The MBIST lines are
+those of release 1.0, word for word.
