@@ -48,8 +48,7 @@ PY
 
 POSITION_LOAD_OUT=$out/bench bash "$out/src/tb/position_load.sh" "$out/design.json" > "$out/bench.log" 2>&1
 status=$?
-cat "$out/bench.log"
-[ $status -ne 0 ] || fail "the loaded-start bench passed with the mutant"
+[ $status -ne 0 ] || { cat "$out/bench.log"; fail "the loaded-start bench passed with the mutant"; }
 grep -q 'BENCH FAIL position_load: read of 0005 gave 00000001, expected 00000000' "$out/bench/run.log" ||
-  fail "the bench failed, but not on the high word's read (see $out/bench/run.log)"
+  { cat "$out/bench.log"; fail "the bench failed, but not on the high word's read (see $out/bench/run.log)"; }
 echo "PASS  position load mutant: the loaded-start bench fails with survivor 3"
