@@ -275,3 +275,14 @@ typical-only model or on estimated power are estimates.
      - round 1: 8,255 to 1 in 16 passes; round 2: 2,230 to 0 in 8 passes; drc PASS
      - 730 cells added, 0 moved; 0 slew pins; skew 81.5 ps (SS)
      - r24_eco_sizing_round.rst
+   * - R25
+     - dca9a91
+     - tile, top, top ECO (release 1.1)
+     - make signoff from a clean checkout with an empty build folder, resumed once from top-gds after the kernel's memory limit stopped the top's routing: SIGNOFF PASS on trg_tile, trg_top and trg_top_eco, every project check passes on both top databases; 1.0 and ECO databases byte-identical to R22's and R24's; signoff run --release passes on trg_top_eco
+     - top +16.9 (flops); ECO +26.1 (flops); flat +18.8 (ECO)
+     - 0 (sign-off)
+     - top +15.0, ECO +3.4 (FF); flat +2.2 (FF)
+     - 0
+     - top: 8,603, 784, 462, 33, 6, 0 by pass; ECO: 16 passes to 1, then 8 to 0; drc PASS
+     - 730 cells added (64 flops), 0 moved; skew 81.5 ps (SS)
+     - r25_clean_signoff_1_1.rst

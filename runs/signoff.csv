@@ -34,3 +34,21 @@ trg_top,setup_slack_ns,0
 trg_top,synth_cells,21016
 trg_top,timed_endpoints,46729
 trg_top,wire_length_um,405722
+trg_top_eco,bench_decisions_per_cycle,1
+trg_top_eco,bench_peak_end_ns,45641.5
+trg_top_eco,bench_peak_start_ns,45394.5
+trg_top_eco,bench_probe_bits_per_cycle,1024
+trg_top_eco,bench_trigger_latency_cycles,8
+trg_top_eco,cell_area_um2,3930.7
+trg_top_eco,core_area_um2,144009
+trg_top_eco,die_area_um2,144830
+trg_top_eco,excepted_endpoints,948
+trg_top_eco,exceptions,18
+trg_top_eco,hold_slack_ns,0.003368
+trg_top_eco,max_delays_ns,1
+trg_top_eco,period_ns,1
+trg_top_eco,power_mw,81.4668
+trg_top_eco,setup_slack_ns,0
+trg_top_eco,synth_cells,21484
+trg_top_eco,timed_endpoints,47313
+trg_top_eco,wire_length_um,416029

@@ -11,7 +11,7 @@ registers in `doc/interface.rst`.
 
 ![Routed top level, R22](runs/trg_top_routed.png)
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean
+**Release 1.0: signed off.** One `make signoff` from a clean
 checkout of commit 262b04d, with an empty build folder, gave SIGNOFF PASS
 on both levels and passed every project check (flat timing in all four
 modes, skew, SLVT share, floorplan, scan and MBIST simulation on the routed
@@ -22,23 +22,39 @@ figure, at lockup latches that borrow time; +16.9 ps at the worst flop
 endpoint) and hold +15.0 ps (FF); `signoff run --release` passed on both levels against the
 figures of that run. `signoff/pending` is empty.
 
-**Release 1.1 is not signed off yet.** It adds the trigger position
-register (`TRIG_POS` at 0x0004 and 0x0005, ID revision 02) as a
-functional ECO on the routed 1.0 top: patches in `eco/` that `make
-eco-src` applies to a copy of the sources, a netlist comparison that
-proves every function it reuses, and a scripted ECO stage with its own
-sign-off configuration, `signoff/trg_top_eco.toml`. The stage and its
-sign-off have run on R22's 1.0 databases (run R23), not yet from a clean
-checkout, and no commit is release 1.1. In R23 the sign-off of
-`trg_top_eco` passed 28 checks, among them equivalence with the patched
-RTL, gate-level simulation of the one testbench on the ECO's netlist, the
-frozen 1.0 placement, pins and outline, LVS and the clock checks, and the
-skew, SLVT and floorplan checks passed on its database (skew 81.5 ps at
-SS). Setup missed by 20.5 ps at one endpoint, three pins stood over the
-slew limit (0.360 ns) and DRC was not judged; these stand in
-`signoff/pending`.
+**Release 1.1: signed off.** It adds the trigger position register
+(`TRIG_POS` at 0x0004 and 0x0005, ID revision 02) as a functional ECO on
+the routed 1.0 top: patches in `eco/` that `make eco-src` applies to a copy
+of the sources, a netlist comparison that proves every function it reuses,
+and a scripted ECO stage with its own sign-off configuration,
+`signoff/trg_top_eco.toml`. In run R25, `make signoff` from a clean
+checkout with an empty build folder gave SIGNOFF PASS on `trg_tile`,
+`trg_top` (1.0) and `trg_top_eco` (1.1), and every project check passed on
+both top databases. `trg_top_eco` signs off at setup +26.1 ps (SS, worst
+flop endpoint; 0 ps at lockup latches that borrow time) and hold +3.4 ps
+(FF, at a new flop's scan input), with 730 cells added and no 1.0 cell
+moved; flat timing reads +18.8 ps of setup and +2.2 ps of hold. R25 did not
+run in one piece: the top's detailed routing was killed by the kernel's
+memory limit while a trial sign-off ran beside it, and the run was resumed
+from the top's GDS step (`make signoff SIGNOFF_FROM=top-gds`), its earlier
+results kept. It started at b9de753, its checkout moved to 81f062b during
+the top's GDS step and on to dca9a91 before the ECO's first step; these commits differ only in
+the ECO's script, its mutant check, `signoff/pending`, records and
+documents, none of which a 1.0 step reads, and R25's routed tile and top
+databases are byte-identical to R22's, its ECO database to R24's.
+`signoff run --release` passed on `trg_top_eco`, run on R24's copy of that
+database. `signoff/pending` is empty.
 
-**Release 1.0** is the commit that records R22 and its release runs
+**Release 1.1** is the commit that records R25 (message "Release 1.1:
+..."). Its design, constraints and flow are those of dca9a91. To rebuild
+it, clone the repository at that commit, make `build/` an empty folder (or
+leave it absent), and run `make signoff`, which builds release 1.0 and then
+the ECO, then `make handoff-eco` for the views of 1.1 (`build/handoff_eco`)
+and `make handoff` for those of 1.0. The files that build 1.0 (`rtl/`,
+`tb/`, `model/`, `sdc/` and the 1.0 stages of `flow/`) are those of 1.0, so
+`make signoff SIGNOFF_TO=xcheck` at the 1.1 commit builds 1.0 alone.
+
+**Release 1.0** is commit 293c1c3, which records R22 and its release runs
 (message "Release 1.0: ..."). Its design, constraints and flow are those of
 262b04d; it adds the records, the recorded figures in `runs/signoff.csv`,
 and the documents. To rebuild it, clone the repository at that commit, make
@@ -76,6 +92,18 @@ sign-off check or of a target.
 | MBIST cases on netlists | Two-fault cases with the faults in different reads, or in one group of banks, run only on the RTL bench, not on the routed netlists |
 | Surviving mutants | Top mutant 7 (a clock gate clocked on the falling edge) and tile control mutant 105 (an extra read during reset) are argued, not proved, to be invisible at the ports (R18) |
 
+## Open items of release 1.1
+
+None of these is a miss of a sign-off check.
+
+| Item | State |
+|---|---|
+| Skew aim | 81.5 ps at SS over top, tiles and SRAM clock pins (72.8 ps at FF), within the limit of 100 ps and 1.5 ps over the aim of 80 ps; release 1.0 read 77.2 ps (R24) |
+| Clock spacing on rerouted leaves | The 22 clock leaves that take new flops are routed at single spacing, as every net of the 1.0 ECO. With the tree builder's double-spacing rule on those leaves alone, the route stalled at 529 violations (R23); `ECO_CLOCK_RULE = 1` keeps that attempt |
+| Surviving mutant of the patch | Sign-off's bench never counts past 2^32, so its mutant 3 (the high half's copy enabled outside the response state) survives there; the loaded-start bench fails with it, checked in `make bench-eco` (R24) |
+| Hold at the new scan stitch | +3.4 ps at FF in sign-off, `u_trg_cfg.dropped[4]` to a new flop's scan input, against +15.0 ps for 1.0's worst hold |
+| One-piece clean run | R25 was resumed once after the kernel's memory limit stopped the top's routing (see the status above) |
+
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
@@ -89,6 +117,8 @@ Each figure names the run that made it (records in `runs/`); R22 is the
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | SIGNOFF PASS on both levels: tile setup +3.7 ps (SS), hold +1.5 ps (FF); top setup 0 ps (SS, sign-off's `setup_slack_ns`, at lockup latches that borrow time), +16.9 ps at the worst flop endpoint (`cfg_rsp_ready` to `u_trg_cfg.cfg_rsp_data[11]`) and +4.9 ps into a lockup latch that does not borrow (`u_tile3/scan_out[2]` to `scan_lockup_out_14`), hold +15.0 ps (FF); release bars passed on both | R22 |
+| Clock, release 1.1 | 1.0 GHz at SS, 0.63 V, 100 C | SIGNOFF PASS on `trg_top_eco`: setup +26.1 ps (SS) at the worst flop endpoint (`cfg_rsp_ready` to `u_trg_cfg.cfg_rsp_data[14]`), 0 ps at lockup latches that borrow time, hold +3.4 ps (FF); flat timing +18.8 ps setup (SS), +2.2 ps hold (FF); release bars passed | R25 |
+| ECO size, release 1.1 | at most 870 cells added, 1,850 nets rerouted, no 1.0 cell moved or removed | 730 cells added (64 flops, 2 lockup latches), 1,440 nets rerouted, 0 moved, 0 removed; ports, pins, pin order, outline and placement of 1.0 unchanged | R25 |
 | Flat timing, every mode | setup and hold met at SS and FF | all four modes pass: setup +6.0 ps at SS on flop endpoints (`cfg_rsp_ready` into `u_trg_cfg`), 0 ps at lockup latches that borrow time; hold +2.2 ps at FF | R22 |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
@@ -102,6 +132,7 @@ Each figure names the run that made it (records in `runs/`); R22 is the
 | Static IR drop, tile share | 0.5% at peak | VDD 0.18%, VSS 0.19% (tile sign-off, fed over its top straps) | R22 |
 | Clock skew | at most 100 ps over tiles and top | 77.2 ps at SS and 70.5 ps at FF over the registers of top and tiles and the SRAM clock pins; each tile's registers within 35.2 ps; clk port skew 20.0 ps at SS (top sign-off, at most 50 ps) | R22 |
 | Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the signed-off netlists | R22 |
+| Scan chains, release 1.1 | as above | top chains 32 to 35 of 1,029, 1,029, 1,029 and 1,028 flops with 186 lockup latches; all 36 channels shift, and MBIST passes, on the ECO's routed netlist | R25 |
 | MBIST on all 16 macros | pass through the TAP | passes on the signed-off netlists, finds a fault put in one SRAM, and reports the lower of two SRAMs that fail in one read | R22 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 30 of 30 and 19 of 20 | R22 |
 | Coverage | 90% of lines and branches | 100% and 100% on top and tile | R22 |
