@@ -118,7 +118,8 @@ step xcheck          make --no-print-directory xcheck
 # ============================================================================
 
 step eco-gds         make --no-print-directory eco-final
-step eco-signoff     make --no-print-directory signoff-eco
+# The ECO's sign-off applies the release bars: it is the release run of 1.1
+step eco-signoff     make --no-print-directory signoff-eco SIGNOFF_RELEASE=1
 step eco-flat        make --no-print-directory eco-flat
 step eco-skew        make --no-print-directory eco-skew
 step eco-vt-share    make --no-print-directory eco-vt-share

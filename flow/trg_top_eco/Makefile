@@ -159,8 +159,11 @@ SIGNOFF_ECO = build/signoff/trg_top_eco
 
 .PHONY: signoff-eco eco-flat eco-skew eco-vt-share eco-floorplan eco-scan-sim eco-xcheck eco-checks
 
+# SIGNOFF_RELEASE=1 applies the release bars, under which an open item
+# fails. make signoff's run sets it, so that its ECO sign-off is the release
+# run of 1.1.
 signoff-eco:
-	$(SIGNOFF) run -j $(SIGNOFF_TOP_JOBS) signoff/trg_top_eco.toml --out $(SIGNOFF_ECO) --record
+	$(SIGNOFF) run -j $(SIGNOFF_TOP_JOBS) signoff/trg_top_eco.toml --out $(SIGNOFF_ECO) --record $(if $(SIGNOFF_RELEASE),--release)
 
 eco-flat:
 	$(MAKE) --no-print-directory flat SIGNOFF_TOP=$(SIGNOFF_ECO) FLAT_DIR=build/flat_eco
