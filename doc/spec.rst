@@ -952,6 +952,14 @@ constraints are 29 ps above those at the ideal edge (slow view). Written at
 the ideal edge alone, the views read setup up to 40 ps better than flat
 timing where a top net reached the T3 pins with 318 ps of slew (R19).
 
+Each view is written in an OpenROAD session of its own, with only its
+corner's libraries loaded, from an SDC that sets no driving cell. With
+several corners loaded in one session, the fast view would take the slow
+corner's clock-to-output and hide hold misses at the top; a driving cell on
+the clock port would be counted into every arc. In the views of R22, which
+R25 rebuilt byte for byte, the clock-to-output arcs read 286 to 345 ps in
+the slow view and 167 to 191 ps in the fast view.
+
 On ``probe_in`` the top spends 450 ps outside the pin, and the route from the
 top pin to the tile's south edge is given 250 ps. The tile sees 700 ps and
 keeps 300 ps for its input buffer and the setup of the sample register. The
