@@ -16,6 +16,7 @@ status=0
 # earlier run stay in place.
 steps="tile-gds tile-signoff top-gds top-signoff flat skew vt-share floorplan scan-sim xcheck"
 steps="$steps eco-gds eco-signoff eco-flat eco-skew eco-vt-share eco-floorplan eco-scan-sim eco-xcheck"
+steps="$steps eco-release"
 from=""
 to=""
 while [ $# -ge 2 ]; do
@@ -118,8 +119,7 @@ step xcheck          make --no-print-directory xcheck
 # ============================================================================
 
 step eco-gds         make --no-print-directory eco-final
-# The ECO's sign-off applies the release bars: it is the release run of 1.1
-step eco-signoff     make --no-print-directory signoff-eco SIGNOFF_RELEASE=1
+step eco-signoff     make --no-print-directory signoff-eco
 step eco-flat        make --no-print-directory eco-flat
 step eco-skew        make --no-print-directory eco-skew
 step eco-vt-share    make --no-print-directory eco-vt-share
@@ -127,7 +127,11 @@ step eco-floorplan   make --no-print-directory eco-floorplan
 step eco-scan-sim    make --no-print-directory eco-scan-sim
 step eco-xcheck      make --no-print-directory eco-xcheck
 
+# The release run of 1.1, with the release bars, on the same database
+step eco-release     make --no-print-directory release-eco
+
 echo "tile: $(verdict "$log_dir/tile-signoff.log")" | tee -a "$summary"
 echo "top:  $(verdict "$log_dir/top-signoff.log")" | tee -a "$summary"
 echo "eco:  $(verdict "$log_dir/eco-signoff.log")" | tee -a "$summary"
+echo "eco release: $(verdict "$log_dir/eco-release.log")" | tee -a "$summary"
 exit $status

@@ -157,13 +157,16 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/layout.done
 
 SIGNOFF_ECO = build/signoff/trg_top_eco
 
-.PHONY: signoff-eco eco-flat eco-skew eco-vt-share eco-floorplan eco-scan-sim eco-xcheck eco-checks
+.PHONY: signoff-eco release-eco eco-flat eco-skew eco-vt-share eco-floorplan eco-scan-sim eco-xcheck eco-checks
 
-# SIGNOFF_RELEASE=1 applies the release bars, under which an open item
-# fails. make signoff's run sets it, so that its ECO sign-off is the release
-# run of 1.1.
 signoff-eco:
-	$(SIGNOFF) run -j $(SIGNOFF_TOP_JOBS) signoff/trg_top_eco.toml --out $(SIGNOFF_ECO) --record $(if $(SIGNOFF_RELEASE),--release)
+	$(SIGNOFF) run -j $(SIGNOFF_TOP_JOBS) signoff/trg_top_eco.toml --out $(SIGNOFF_ECO) --record
+
+# The release run of 1.1: the release bars, under which an open item fails,
+# against the figures in runs/signoff.csv. Sign-off refuses --release and
+# --record in one run, so it runs after signoff-eco, in a folder of its own.
+release-eco:
+	$(SIGNOFF) run -j $(SIGNOFF_TOP_JOBS) signoff/trg_top_eco.toml --out build/signoff/release_eco --release
 
 eco-flat:
 	$(MAKE) --no-print-directory flat SIGNOFF_TOP=$(SIGNOFF_ECO) FLAT_DIR=build/flat_eco
