@@ -283,6 +283,17 @@ typical-only model or on estimated power are estimates.
      - 0 (sign-off)
      - top +15.0, ECO +3.4 (FF); flat +2.2 (FF)
      - 0
-     - top: 8,603, 784, 462, 33, 6, 0 by pass; ECO: 16 passes to 1, then 8 to 0; drc PASS
+     - top: 8,603, 784, 462, 1, 0 by pass, its 1.0 ECO 1,803, 33, 6, 0; ECO of 1.1: 16 passes to 1, then 8 to 0; drc PASS
      - 730 cells added (64 flops), 0 moved; skew 81.5 ps (SS)
      - r25_clean_signoff_1_1.rst
+   * - R26
+     - 35986c8
+     - tile, top, top ECO (release 1.1)
+     - make signoff from a clean checkout on a new build machine, resumed once from eco-signoff after sign-off refused --record with --release in one run: SIGNOFF PASS on trg_tile, trg_top and trg_top_eco, every project check passes on both top databases, the release run of 1.1 (make release-eco) passes (32 checks); router passes and recorded figures repeat R22's and R24's
+     - top +16.9 (flops); ECO +26.1 (flops); flat +18.8 (ECO)
+     - 0 (sign-off)
+     - top +15.0, ECO +3.4 (FF); flat +2.2 (FF)
+     - 0
+     - top: 8,603, 784, 462, 1, 0 by pass; ECO: 16 passes to 1, then 8 to 0; drc PASS
+     - 730 cells added (64 flops), 0 moved; skew 81.5 ps (SS)
+     - r26_clean_signoff_release_step.rst

@@ -71,7 +71,8 @@ attempt's tile steps:
    SIGNOFF PASS trg_top_eco: 31 passed
 
 The 1.0 figures are R22's: the top's detailed route went 8,603, 784, 462,
-33, 6, 0 by pass, skew read 77.2, 72.6 and 70.5 ps at SS, TT and FF, and
+1, 0 by pass and the 1.0 ECO's route 1,803, 33, 6, 0 (this record first
+gave the two as one list), skew read 77.2, 72.6 and 70.5 ps at SS, TT and FF, and
 flat timing passed every mode at SS and FF (hold +2.2 ps at FF).
 
 The ECO repeated R24 exactly: its first round routed 8,255 to 1 violation

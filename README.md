@@ -27,32 +27,35 @@ figures of that run. `signoff/pending` is empty.
 the routed 1.0 top: patches in `eco/` that `make eco-src` applies to a copy
 of the sources, a netlist comparison that proves every function it reuses,
 and a scripted ECO stage with its own sign-off configuration,
-`signoff/trg_top_eco.toml`. In run R25, `make signoff` from a clean
-checkout with an empty build folder gave SIGNOFF PASS on `trg_tile`,
-`trg_top` (1.0) and `trg_top_eco` (1.1), and every project check passed on
-both top databases. `trg_top_eco` signs off at setup +26.1 ps (SS, worst
-flop endpoint; 0 ps at lockup latches that borrow time) and hold +3.4 ps
-(FF, at a new flop's scan input), with 730 cells added and no 1.0 cell
-moved; flat timing reads +18.8 ps of setup and +2.2 ps of hold. R25 did not
-run in one piece: the top's detailed routing was killed by the kernel's
-memory limit while a trial sign-off ran beside it, and the run was resumed
-from the top's GDS step (`make signoff SIGNOFF_FROM=top-gds`), its earlier
-results kept. It started at b9de753, its checkout moved to 81f062b during
-the top's GDS step and on to dca9a91 before the ECO's first step; these commits differ only in
-the ECO's script, its mutant check, `signoff/pending`, records and
-documents, none of which a 1.0 step reads, and R25's routed tile and top
-databases are byte-identical to R22's, its ECO database to R24's.
-`signoff run --release` passed on `trg_top_eco`, run on R24's copy of that
-database. `signoff/pending` is empty.
+`signoff/trg_top_eco.toml`. In run R26, `make signoff` from a clean
+checkout with an empty build folder, on a new build machine, gave SIGNOFF
+PASS on `trg_tile`, `trg_top` (1.0) and `trg_top_eco` (1.1), every project
+check passed on both top databases, and its last step, the release run of
+1.1 (`make release-eco`), passed. `trg_top_eco` signs off at setup +26.1 ps
+(SS, worst flop endpoint; 0 ps at lockup latches that borrow time) and hold
++3.4 ps (FF, at a new flop's scan input), with 730 cells added and no 1.0
+cell moved; flat timing reads +18.8 ps of setup and +2.2 ps of hold. R26
+did not run in one piece: at 0aa3279 its ECO sign-off step asked for
+`--record` and `--release` in one run, which sign-off refuses, so 35986c8
+gives the release run a step of its own and the run was resumed from the
+ECO's sign-off (`make signoff SIGNOFF_FROM=eco-signoff`); the resumed part
+judged the databases of the first and built nothing. Its router passes and
+figures repeat R22's for 1.0 and R24's for the ECO, and every figure that
+its sign-off runs wrote into `runs/signoff.csv` came out equal. The earlier
+1.1 run, R25, was resumed from the top's GDS step after the kernel's memory
+limit stopped the top's routing. `signoff/pending` is empty.
 
-**Release 1.1** is the commit that records R25 (message "Release 1.1:
-..."). Its design, constraints and flow are those of dca9a91. To rebuild
-it, clone the repository at that commit, make `build/` an empty folder (or
-leave it absent), and run `make signoff`, which builds release 1.0 and then
-the ECO, then `make handoff-eco` for the views of 1.1 (`build/handoff_eco`)
-and `make handoff` for those of 1.0. The files that build 1.0 (`rtl/`,
-`tb/`, `model/`, `sdc/` and the 1.0 stages of `flow/`) are those of 1.0, so
-`make signoff SIGNOFF_TO=xcheck` at the 1.1 commit builds 1.0 alone.
+**Release 1.1** is the commit that records R26 (message "Release 1.1:
+R26 ..."). Its design, constraints and flow are those of 35986c8. They
+differ from those of dca9a91, which R25 ran and whose record commit bc15283
+was named 1.1 before, only in the ECO's sign-off step and the release step
+of `make signoff`. To rebuild it, clone the repository at that commit, make `build/`
+an empty folder (or leave it absent), and run `make signoff`, which builds
+release 1.0, then the ECO, and ends with the release run of 1.1; then
+`make handoff-eco` for the views of 1.1 (`build/handoff_eco`) and `make
+handoff` for those of 1.0. The files that build 1.0 (`rtl/`, `tb/`,
+`model/`, `sdc/` and the 1.0 stages of `flow/`) are those of 1.0, so `make
+signoff SIGNOFF_TO=xcheck` at the 1.1 commit builds 1.0 alone.
 
 **Release 1.0** is commit 293c1c3, which records R22 and its release runs
 (message "Release 1.0: ..."). Its design, constraints and flow are those of
@@ -102,7 +105,8 @@ None of these is a miss of a sign-off check.
 | Clock spacing on rerouted leaves | The 22 clock leaves that take new flops are routed at single spacing, as every net of the 1.0 ECO. With the tree builder's double-spacing rule on those leaves alone, the route stalled at 529 violations (R23); `ECO_CLOCK_RULE = 1` keeps that attempt |
 | Surviving mutant of the patch | Sign-off's bench never counts past 2^32, so its mutant 3 (the high half's copy enabled outside the response state) survives there; the loaded-start bench fails with it, checked in `make bench-eco` (R24) |
 | Hold at the new scan stitch | +3.4 ps at FF in sign-off, `u_trg_cfg.dropped[4]` to a new flop's scan input, against +15.0 ps for 1.0's worst hold |
-| One-piece clean run | R25 was resumed once after the kernel's memory limit stopped the top's routing (see the status above) |
+| One-piece clean run | Neither 1.1 run went in one piece: R25 was resumed from the top's GDS step after the kernel's memory limit stopped the top's routing, R26 from the ECO's sign-off after sign-off refused `--record` with `--release` in one run (see the status above). No uninterrupted `make signoff` has run at the release commit |
+| Run time of `make signoff` | The steps of R26 add up to 20,618 s (5 h 44 min) for one uninterrupted run, within one session but over the aim of five hours |
 
 ## Targets and results
 
@@ -117,8 +121,8 @@ Each figure names the run that made it (records in `runs/`); R22 is the
 | Decisions per cycle | 1 | 1.0 | R06 |
 | Latency, probe to trigger | at most 10 cycles | 8 | R06 |
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | SIGNOFF PASS on both levels: tile setup +3.7 ps (SS), hold +1.5 ps (FF); top setup 0 ps (SS, sign-off's `setup_slack_ns`, at lockup latches that borrow time), +16.9 ps at the worst flop endpoint (`cfg_rsp_ready` to `u_trg_cfg.cfg_rsp_data[11]`) and +4.9 ps into a lockup latch that does not borrow (`u_tile3/scan_out[2]` to `scan_lockup_out_14`), hold +15.0 ps (FF); release bars passed on both | R22 |
-| Clock, release 1.1 | 1.0 GHz at SS, 0.63 V, 100 C | SIGNOFF PASS on `trg_top_eco`: setup +26.1 ps (SS) at the worst flop endpoint (`cfg_rsp_ready` to `u_trg_cfg.cfg_rsp_data[14]`), 0 ps at lockup latches that borrow time, hold +3.4 ps (FF); flat timing +18.8 ps setup (SS), +2.2 ps hold (FF); release bars passed | R25 |
-| ECO size, release 1.1 | at most 870 cells added, 1,850 nets rerouted, no 1.0 cell moved or removed | 730 cells added (64 flops, 2 lockup latches), 1,440 nets rerouted, 0 moved, 0 removed; ports, pins, pin order, outline and placement of 1.0 unchanged | R25 |
+| Clock, release 1.1 | 1.0 GHz at SS, 0.63 V, 100 C | SIGNOFF PASS on `trg_top_eco`: setup +26.1 ps (SS) at the worst flop endpoint (`cfg_rsp_ready` to `u_trg_cfg.cfg_rsp_data[14]`), 0 ps at lockup latches that borrow time, hold +3.4 ps (FF); flat timing +18.8 ps setup (SS), +2.2 ps hold (FF); release bars passed | R26 |
+| ECO size, release 1.1 | at most 870 cells added, 1,850 nets rerouted, no 1.0 cell moved or removed | 730 cells added (64 flops, 2 lockup latches), 1,440 nets rerouted, 0 moved, 0 removed; ports, pins, pin order, outline and placement of 1.0 unchanged | R26 |
 | Flat timing, every mode | setup and hold met at SS and FF | all four modes pass: setup +6.0 ps at SS on flop endpoints (`cfg_rsp_ready` into `u_trg_cfg`), 0 ps at lockup latches that borrow time; hold +2.2 ps at FF | R22 |
 | Uncertainty, derates, port and TAP budgets | 30 / 8 ps, 5%, probes 450 ps, config 500 ps, trigger 400 ps, TAP 8 ns | set in the SDC of every mode; signoff's early sdc and constrained checks pass on both levels (CI) | R08 |
 | Tile size | about 22,000 cells | 21,760 logic cells, 23,195 in all (MATCHERS = 10) | R01 |
@@ -132,7 +136,7 @@ Each figure names the run that made it (records in `runs/`); R22 is the
 | Static IR drop, tile share | 0.5% at peak | VDD 0.18%, VSS 0.19% (tile sign-off, fed over its top straps) | R22 |
 | Clock skew | at most 100 ps over tiles and top | 77.2 ps at SS and 70.5 ps at FF over the registers of top and tiles and the SRAM clock pins; each tile's registers within 35.2 ps; clk port skew 20.0 ps at SS (top sign-off, at most 50 ps) | R22 |
 | Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the signed-off netlists | R22 |
-| Scan chains, release 1.1 | as above | top chains 32 to 35 of 1,029, 1,029, 1,029 and 1,028 flops with 186 lockup latches; all 36 channels shift, and MBIST passes, on the ECO's routed netlist | R25 |
+| Scan chains, release 1.1 | as above | top chains 32 to 35 of 1,029, 1,029, 1,029 and 1,028 flops with 186 lockup latches; all 36 channels shift, and MBIST passes, on the ECO's routed netlist | R26 |
 | MBIST on all 16 macros | pass through the TAP | passes on the signed-off netlists, finds a fault put in one SRAM, and reports the lower of two SRAMs that fail in one read | R22 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 30 of 30 and 19 of 20 | R22 |
 | Coverage | 90% of lines and branches | 100% and 100% on top and tile | R22 |
@@ -151,7 +155,7 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make test` | The checks of every landing (CI): model self-test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only design,coverage` on the tile, the tile through placement with `signoff run --early` and the floorplan check, the top's synthesis with `signoff run --early`, and the same bench checks on the patched sources of release 1.1 (`make bench-eco`) |
-| `make signoff` | Both levels from RTL to GDS, `signoff run` on the tile and then the top, and the project's own checks below, then release 1.1's ECO on the routed top with its own sign-off and checks; summary in `build/signoff_all/summary.txt`. `SIGNOFF_FROM=STEP` and `SIGNOFF_TO=STEP` run part of it |
+| `make signoff` | Both levels from RTL to GDS, `signoff run` on the tile and then the top, and the project's own checks below, then release 1.1's ECO on the routed top with its own sign-off and checks, and last the release run of 1.1; summary in `build/signoff_all/summary.txt`. `SIGNOFF_FROM=STEP` and `SIGNOFF_TO=STEP` run part of it |
 | `make place` | Both levels from RTL through detailed placement, the top on the tile's early views |
 | `make tile-final tile-abstract` | The tile to GDS, and its LEF and Liberty views (slow, typical, fast, one session each) from the routed tile |
 | `make top-final` | The top to GDS on the tile's routed views |
@@ -163,6 +167,7 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | `make scan-sim` | Shift through all 36 scan channels and MBIST on all 16 SRAMs through the TAP, on the routed netlists |
 | `make eco-final` | Release 1.1: the patched sources, their synthesis, the netlist comparison and the ECO on the routed 1.0 top, to GDS (`build/trg_top_eco`) |
 | `make signoff-eco`, `make eco-checks` | `signoff run` on `signoff/trg_top_eco.toml`, and the project's checks on the ECO's database (flat, skew, Vt share, floorplan and chains, scan and MBIST simulation, four-state check of the patched RTL) |
+| `make release-eco` | `signoff run --release` on `signoff/trg_top_eco.toml`, the release bars against the figures in `runs/signoff.csv`, in `build/signoff/release_eco`; sign-off refuses `--release` with `--record`, so it runs after `make signoff-eco` |
 | `make bench-eco` | The ECO configuration's design, bench, mutants and coverage on the patched RTL, the loaded-start bench of the trigger position, and that bench against sign-off's surviving mutant 3 of the patch, which it must fail (CI) |
 | `make handoff-eco` | The hand-off views of release 1.1 in `build/handoff_eco`, from the ECO's database |
 | `make handoff` | The hand-off views of `trg_top` in `build/handoff`: merged GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, one SDC a mode, and a SHA-256 manifest that names the commit; each SDC is read back to equal slacks, the LEF is compared with the GDS (outline, pin shapes, labels) and the slow and fast Liberty models' port timing with the top's sign-off run (both added after release 1.0) |
