@@ -11,6 +11,17 @@ odb   = "build/trg_tile/orfs/results/asap7/trg_tile/base/6_final.odb"
 gds   = "build/trg_tile/orfs/results/asap7/trg_tile/base/6_final.gds"
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# Power and static drop at the peak workload, the workload's last segment,
+# in which every probe toggles in every cycle and every matcher and range
+# compare is armed. The top takes each tile at this figure.
+[power]
+from_ns = "peak_start_ns"
+to_ns   = "peak_end_ns"
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -16,6 +16,19 @@ odb   = "build/trg_top/orfs/results/asap7/trg_top/base/6_final.odb"
 gds   = "build/trg_top/orfs/results/asap7/trg_top/base/6_final.gds"
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# Power and static drop at the peak workload, the workload's last segment,
+# in which every probe toggles in every cycle, every matcher and range
+# compare is armed and every SRAM is read in every cycle. Each SRAM counts
+# at the specification's 2.0 mW and each tile at its own run's peak.
+[power]
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
+macro_mw = { fakeram7_256x32 = 2.0 }
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -50,6 +50,19 @@ figure = "cells_removed"
 max    = 0
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# Power and static drop at the peak workload, the workload's last segment,
+# in which every probe toggles in every cycle, every matcher and range
+# compare is armed and every SRAM is read in every cycle. Each SRAM counts
+# at the specification's 2.0 mW and each tile at its own run's peak.
+[power]
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
+macro_mw = { fakeram7_256x32 = 2.0 }
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -9,9 +9,9 @@ set clk_period 1000
 
 source sdc/trg_top/clocks_ports.sdc
 
-# Slew limits of the flow. The tile's views state 150 ps at each data
-# input (their max_transition), the transition at which their constraints
-# are written; in R19 a configuration net reached the T3 pins with 318 ps
+# Slew limits of the flow. The tile's views state 100 ps at each data
+# input (their max_transition), the transition at which their setup is
+# written; in R19 a configuration net reached the T3 pins with 318 ps
 # (a BUFx3 on 71.8 fF), and flat setup there read 15 to 40 ps below the
 # top's own figure. Every other net of the top is held to 250 ps, against
 # the 320 ps of the sign-off limit, which R19's routed top broke on 16 pins.
