@@ -40,10 +40,13 @@ chip brings the block up in the order below.
 
 1. The supplies are brought up and ``clk`` is started. ``scan_mode``,
    ``scan_en`` and ``scan_in`` are held at 0, as in all functional operation.
-2. ``rst_n`` is asserted for at least two ``clk`` cycles. The outputs keep
-   their power-up values until the reset has passed the synchronizer and the
-   reset pipeline, at the fourth rising edge of ``clk`` with ``rst_n`` low, so
-   the fabric, held in the same reset, must ignore them until then.
+2. ``rst_n`` is asserted for at least six ``clk`` cycles (Cassino-TRG
+   specification, section 6). The outputs keep their power-up values until
+   the reset has passed the synchronizer and the reset pipeline, at the
+   latest at the sixth rising edge of ``clk`` after ``rst_n`` falls, so the
+   fabric and the trace buffer, held in the same reset, must ignore them
+   until then. The same holds at every later assertion of ``rst_n``
+   (Cassino-TRG interface, section 9.1).
 3. The TAP is reset before any other TAP operation, by asserting
    ``tap_trst_n`` or by five rising edges of ``tap_tck`` with ``tap_tms``
    high. The TAP is held in reset, with ``clk`` running and ``scan_mode`` at
@@ -60,9 +63,10 @@ chip brings the block up in the order below.
 Steps 3 and 4 do not depend on steps 2 and 5 and may overlap them.
 
 Where the chip ties ``tap_trst_n`` high, step 3 is made by the five
-``tap_tck`` edges with ``tap_tms`` high, applied by the tester, and step 4
-falls away. ``tap_tms`` then stays high, which keeps the controller in
-Test-Logic-Reset, until the reset has reached the MBIST controller.
+``tap_tck`` edges with ``tap_tms`` high, applied at every power-up, by the
+tester or by the chip's TAP controller, and step 4 falls away. ``tap_tms``
+then stays high, which keeps the controller in Test-Logic-Reset, until the
+reset has reached the MBIST controller.
 
 A later assertion of ``rst_n`` drops the packet in progress and aborts a
 memory BIST run, and a later TAP reset stops a run and clears its result
@@ -266,7 +270,8 @@ The budgets are listed below by interface.
      - Every mode
      - Asynchronous, 1,000 ps at most from the pin inside the block
      - ``clk``, arrival only
-     - Hold it low for at least two ``clk`` cycles
+     - Hold it low for at least six ``clk`` cycles (Cassino-TRG
+       specification, section 6)
    * - TAP
      - ``tap_tms``, ``tap_tdi`` (in), ``tap_tdo`` (out), ``tap_trst_n`` (in)
      - Every mode

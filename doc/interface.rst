@@ -80,11 +80,13 @@ Port             Dir  Width  Function
 ===============  ===  =====  =====================================================
 
 The tile registers ``cfg_wr``, ``cfg_rd``, ``cfg_addr`` and ``cfg_wdata`` at
-its input. A write strobe that is high in cycle t updates the addressed word
-at edge t+2. A read strobe that is high in cycle t drives the word on
-``cfg_rdata`` from edge t+3, and ``cfg_rdata`` holds it until the data of the
-next read. A word that the tile does not implement reads 0 and ignores writes.
-Strobes for one tile are at least four cycles apart.
+its input. Cycle t is the cycle that begins at edge t. A write strobe that is
+high in cycle t updates the addressed word at edge t+2. A read strobe that is
+high in cycle t drives the word on ``cfg_rdata`` from edge t+3, and
+``cfg_rdata`` holds it until the data of the next read. A word that the tile
+does not implement reads 0 and ignores writes. Strobes for one tile are at
+least four cycles apart. ``rst`` clears ``cfg_rdata`` to 0, and ``event_out``
+is free while ``rst`` is high and for four edges after it falls.
 
 4 Data path
 ===========
@@ -238,6 +240,10 @@ took it. The sequencer acts only on valid words, so no decision uses events
 that were computed before the arm took effect, and the words sampled before a
 disarm still reach the sequencer and can still raise ``trig_out``.
 
+The first valid sample after an arm is the one taken at the edge that drives
+the arm's response header, two edges after its data word. The last valid
+sample before a disarm is the one taken at the edge after its data word.
+
 After a disarm, the packet engine waits until the last valid word has passed
 the sequencer before it sends the disarm response. No other request,
 configuration write, LUT access, re-arm or MBIST grant can fall into that
@@ -313,6 +319,13 @@ gets exactly one response packet. The engine accepts no request word from the
 header of one packet until the last word of its response has been taken.
 The response to a write is sent only after the write has reached its
 register, so a packet is started only after every earlier write is in effect.
+The response header is driven at most 10 ``clk`` cycles after the edge that
+takes the request's last word. A disarm, which waits for the drain, takes
+longest, and a write of 1 to ``ARM`` takes 2.
+A write is decoded in the cycle after the edge that takes its data word, and
+a read in the second cycle after the edge that takes its header. An MBIST
+request is seen in that cycle when its acceptance (Cassino-TRG test hand-off,
+section 4.1) is the edge that ends it.
 
 A word that arrives when the engine expects a header is checked for the
 marker and the parity. A word that fails either check is dropped without a
@@ -362,6 +375,11 @@ implement read 0 and are ignored on a write. Every register that can be
 written resets to 0, except ``LUT_LOST``, which resets to 1. The SRAM
 contents are not reset.
 
+A read of a register that the running array or MBIST changes (``STATUS``,
+the counter values, ``LUT_LOST``) returns the value at one edge between the
+edge that takes the request's last word and the edge that drives its
+response header, with every field of a word from the same edge.
+
 6.1 Control and status
 ----------------------
 
@@ -376,9 +394,10 @@ Addr    Name          Access  Content
 0x0003  ``STATUS``    R       See below
 ======  ============  ======  ===========================================================
 
-Arming while armed and disarming while disarmed are accepted with ``OK`` and
-change nothing. Arming starts the sequencer in state 0, clears the counters
-and clears ``TRIGGERED``.
+Arming while armed with ``LUT_LOST`` at 0 and disarming while disarmed are
+accepted with ``OK`` and change nothing. An arm while ``LUT_LOST`` is 1 gets
+``LUT_LOST`` and leaves the armed state as it is. Arming starts the sequencer
+in state 0, clears the counters and clears ``TRIGGERED``.
 
 The fields of ``STATUS`` are listed below.
 
@@ -386,9 +405,12 @@ The fields of ``STATUS`` are listed below.
 Bits    Field          Content
 ======  =============  ========================================================
 0       ``ARMED``      The array is armed
-1       ``TRIGGERED``  ``trig_out`` has been high since the last arm
+1       ``TRIGGERED``  ``trig_out`` has been high since the last arm. Set at the
+                       edge after ``trig_out`` rises, the edge at which the
+                       trigger position stops (section 6.6). ``rst_n`` clears it
 2       ``LOST``       Copy of ``LUT_LOST``
-3       ``MBIST``      MBIST holds the SRAMs (grant to release plus 4 cycles)
+3       ``MBIST``      MBIST holds the SRAMs, from the grant until four cycles
+                       after ``BUSY`` falls
 11:8    ``STATE``      Sequencer state
 23:16   ``DROPPED``    Dropped request words since reset, saturating at 255
 ======  =============  ========================================================
@@ -440,7 +462,7 @@ Address        Content
 --------------------------
 
 State s has three words. The counter limits are writable and the counter
-values are read-only.
+values are read-only. ``rst_n`` sets the counter values to 0.
 
 =============  ======  ==================================================================
 Address        Access  Content
@@ -477,8 +499,8 @@ runs. A read of 0x0005 alone returns the copy of the last read of 0x0004.
 The count steps at each clock edge at which the word at the sequencer is
 valid, ``TRIGGERED`` is 0, the registered ``trig_out`` is 0 and the count is
 below its top value. The word that raises ``trig_out`` is counted at the edge
-that drives ``trig_out`` high. The count stops at the next edge, one edge
-before ``TRIGGERED`` is set, so a disarm right after the trigger leaves the
+that drives ``trig_out`` high. The count stops at the next edge, the edge at
+which ``TRIGGERED`` is set, so a disarm right after the trigger leaves the
 position unchanged.
 
 Arming clears the count in the cycle that clears ``TRIGGERED`` and the
@@ -575,14 +597,16 @@ A run is requested with a four-phase handshake through the TAP.
    request is seen low, and only then can a new request be accepted.
 
 A request is granted only while the array is disarmed, the disarm drain has
-ended and no LUT access is in flight. Otherwise it is refused. A request seen
-in the same cycle as a LUT access or an arm is refused.
+ended and no LUT access is in flight. Otherwise it is refused. A LUT access is
+in flight from its decode until its response header is driven. A request seen
+in the same cycle as the decode of a LUT access, or of an arm that is carried
+out, is refused.
 
 8.3 SRAM ownership
 ------------------
 
-From the grant until four cycles after the run releases the SRAMs, MBIST holds
-the SRAMs. During that time arming and LUT access are refused, the
+From the grant until four cycles after ``BUSY`` falls, MBIST holds the
+SRAMs. During that time arming and LUT access are refused, the
 conditions are 0 and ``trig_out`` is low. The grant sets ``LUT_LOST``, because
 the run overwrites the LUT, and arming is refused until the host writes 0 to
 ``LUT_LOST`` after rewriting the LUT.
@@ -594,7 +618,10 @@ the run overwrites the LUT, and arming is refused until the host writes 0 to
 while a request is high and ``ACK`` is 0, whether the run has started or not,
 the run stops, ``ABORTED`` is set with ``DONE`` low, and ``ACK`` rises. A
 request that is still high when ``rst_n`` is released is not started again.
-The fields recorded before the abort are kept.
+A request whose acceptance (Cassino-TRG test hand-off, section 4.1) falls
+from the fourth ``clk`` edge after ``rst_n`` falls up to the third edge after
+its release, both counted at the synchronizer, is aborted. The fields
+recorded before the abort are kept.
 
 A TAP reset (``tap_trst_n`` asserted, or the TAP controller in
 Test-Logic-Reset) stops a run, clears ``ACK``, ``DONE``, ``REFUSED``,
@@ -608,9 +635,15 @@ no result, so a run cut by a TAP reset can never read as a pass.
 -------------
 
 ``rst_n`` is synchronized to ``clk`` by two flip-flops, so its assertion and
-release take effect on ``clk`` edges. It must be held low for at least two
-``clk`` cycles. A registered reset pipeline carries it to each tile's ``rst``
-input, and the tile registers it again.
+release take effect on ``clk`` edges. It must be held low for at least six
+``clk`` cycles (Cassino-TRG specification, section 6). A registered reset
+pipeline carries it to each tile's ``rst`` input, and the tile registers it
+again.
+
+At every assertion of ``rst_n``, and not only at power-up, ``cfg_req_ready``,
+``cfg_rsp_valid`` and ``trig_out`` can keep their values until the sixth
+rising edge of ``clk`` after ``rst_n`` falls at the pin. The debug fabric and
+the trace buffer, held in the same reset, ignore them until then.
 
 The reset of the ``clk`` domain does the following:
 
@@ -621,6 +654,8 @@ The reset of the ``clk`` domain does the following:
 * the packet engine drops a packet in progress without a response, including
   a response that was partly sent, and ``cfg_req_ready`` and
   ``cfg_rsp_valid`` stay low until every tile has left reset;
+* ``cfg_req_ready`` rises at most 8 ``clk`` cycles after ``rst_n`` is
+  released;
 * after reset the engine discards request words until a valid header;
 * an MBIST run is aborted as section 8.4 says, and the MBIST result is kept.
 
@@ -645,13 +680,13 @@ Case                                           Outcome
 =============================================  =====================================================
 MBIST request while armed or draining          Refused, ``REFUSED`` set with ``ACK``
 MBIST request and LUT access in one cycle      LUT access goes first, MBIST refused
-MBIST request and arm in one cycle             Arm goes first, MBIST refused
+MBIST request and arm in one cycle             An arm that is carried out goes first, MBIST refused
 Arm or LUT access while MBIST holds SRAMs      ``MBIST_BUSY`` status, nothing changes
-Arm while ``LUT_LOST`` is 1                    ``LUT_LOST`` status, stays disarmed
+Arm while ``LUT_LOST`` is 1                    ``LUT_LOST`` status, armed state unchanged
 Trigger and disarm in one cycle                Every valid word in the pipeline still decides and can raise ``trig_out``
 Disarm and later requests                      The disarm response waits for the drain, so nothing overlaps it
 Counter clear and increment in one cycle       Clear wins, the counter becomes 0
-Arm and trigger position step in one cycle     Arm wins, ``TRIG_POS`` becomes 0
+Arm while armed and a count step in one cycle  The arm changes nothing and the count steps
 Read of ``TRIG_POS`` while the count runs      0x0004 then 0x0005 give one value, the copy taken at the first read
 Counter at its limit with increment            Stays at the limit
 Two banks fail in one cycle                    The lower bank number is recorded as first failure, both flags set

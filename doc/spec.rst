@@ -447,6 +447,19 @@ own register, holds ``cfg_req_ready`` and ``cfg_rsp_valid`` low until every
 tile has left reset. The clock gates of the configuration words are enabled
 during reset (section 2).
 
+The minimum length of ``rst_n`` follows from its path to the outputs. The
+packet engine, the response register and the sequencer take their reset
+values at the fourth rising edge of ``clk`` with ``rst_n`` low at the
+synchronizer, after the two flops of ``reset_sync`` and the reset pipeline
+register. A fall that meets a ``clk`` edge at the synchronizer can miss that
+edge, which adds one edge. The path from the pin to the synchronizer is held
+to 1,000 ps (section 5.2), one cycle at 1.0 GHz, and can carry the fall past
+one more edge. ``cfg_req_ready``, ``cfg_rsp_valid`` and ``trig_out`` can
+therefore keep their values until the sixth rising edge of ``clk`` after
+``rst_n`` falls at the pin. ``rst_n`` must be held low for at least six
+``clk`` cycles, so that the debug fabric and the trace buffer, which share
+it, are still in reset at that edge.
+
 The TAP is clocked by ``tck`` and built from non-scan flops. It is reset
 asynchronously by ``tap_trst_n`` and by five rising ``tck`` edges with TMS
 high. It stays off the scan chains because it sets up the test mode. In

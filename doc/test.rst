@@ -19,8 +19,8 @@ behaviour are given in the Cassino-TRG interface, section 2.
 Port              Dir  Width  Use in test
 ================  ===  =====  ========================================================
 ``clk``           in   1      Shift clock at 200 MHz, capture and MBIST clock at 1.0 GHz
-``rst_n``         in   1      Reset of the ``clk`` domain, active low, at least two
-                              ``clk`` cycles
+``rst_n``         in   1      Reset of the ``clk`` domain, active low, at least six
+                              ``clk`` cycles (Cassino-TRG specification, section 6)
 ``tap_tck``       in   1      TAP clock, up to 50 MHz, asynchronous to ``clk``
 ``tap_tms``       in   1      TAP mode select
 ``tap_tdi``       in   1      TAP data in
@@ -284,6 +284,10 @@ A test is applied as follows.
    ``scan_capture`` is timed.
 5. ``scan_en`` is set to 1 again, and the unload is shifted out while the
    next load is shifted in.
+6. After the test, with ``clk`` running and ``scan_mode`` at 0, ``rst_n`` and
+   a TAP reset are applied before functional operation or MBIST. The phase
+   and ``ACK`` of the MBIST controller are loaded by the shift and cleared
+   only by a TAP reset.
 
 In shift cycle n of a channel of L flops, the bit at ``scan_in`` is taken by
 flop 0 at the edge that ends the cycle, and ``scan_out`` shows what flop
@@ -444,8 +448,8 @@ failing read, and ``BANKS`` flags every bank that failed during the run.
 When banks fail in the same cycle, the lowest bank number is recorded as the
 first failure. Only enabled banks record failures. A request is refused
 when the array is armed or draining, when a LUT access is in flight, or when
-an arm or LUT access is decoded in the same cycle. The SRAMs have no spares,
-so there is no repair.
+a LUT access or an arm that is carried out is decoded in the same cycle. The
+SRAMs have no spares, so there is no repair.
 
 4.4 Resets during a run
 -----------------------
@@ -467,9 +471,11 @@ TAP reset              The run stops, and ``ACK``, ``BUSY``, ``DONE``, ``REFUSED
 =====================  ===================================================================
 
 ``rst_n`` passes the two flops of the reset synchronizer and one pipeline
-register, so the run stops at the fourth ``clk`` edge after ``rst_n`` falls.
-A TAP reset stops it at the third edge (section 2.4). A request seen while
-``rst_n`` is active is aborted in the same way.
+register, so the run stops at the fourth ``clk`` edge after ``rst_n`` falls,
+counted at the synchronizer. A TAP reset stops it at the third edge
+(section 2.4). A request whose acceptance (section 4.1) falls from that
+fourth edge up to the third edge after the release of ``rst_n``, counted the
+same way, is aborted in the same way.
 
 5 Results
 =========
