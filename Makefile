@@ -48,13 +48,14 @@ bench:
 	$(SIGNOFF_RUN) signoff/trg_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 	$(SIGNOFF_RUN) signoff/trg_tile.toml --only design,coverage --out build/signoff/bench_tile
 
-# The same checks on the patched RTL and bench of release 1.1, and the
+# The same checks on the patched RTL and bench of release 1.1, the
 # trigger position's carry and saturation from a loaded start, which only
-# the RTL can reach
+# the RTL can reach, and the reset test at a short and the shortest rst_n
 bench-eco: eco-src
 	$(SIGNOFF_RUN) signoff/trg_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench_eco
 	bash $(ECO_SRC)/tb/position_load.sh
 	flow/trg_top_eco/position_load_mutant.sh $(ECO_SRC)
+	flow/trg_top_eco/reset_length.sh $(ECO_SRC)
 
 # ============================================================================
 # Placement of both levels

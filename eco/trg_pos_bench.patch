@@ -1,6 +1,23 @@
 --- a/tb/bench_pkg.sv
 +++ b/tb/bench_pkg.sv
-@@ -82,12 +82,14 @@
+@@ -78,16 +78,31 @@
+   endfunction
+ 
+   // ==========================================================================
++  // rst_n timing
++  // ==========================================================================
++  // The outputs may keep their values up to the sixth rising edge of clk
++  // after rst_n falls, the first edge after the fall counting as edge 1. The
++  // release passes the two synchronizer flops, the top and tile-pin reset
++  // registers, the tiles' own reset register and the reset-done and ready
++  // registers, so the first request word is taken seven edges after the
++  // edge that samples the release.
++  localparam int RESET_CYCLES        = 6;
++  localparam int RESET_OUTPUT_EDGE   = 6;
++  localparam int READY_AFTER_RELEASE = 7;
++
++  // ==========================================================================
+   // Register map
    // ==========================================================================
    localparam int          MATCHERS      = 10;
  
@@ -20,9 +37,156 @@
  
    // STATUS fields
    localparam int STATUS_ARMED      = 0;
+--- a/tb/trg_bench_if.sv
++++ b/tb/trg_bench_if.sv
+@@ -91,25 +91,48 @@
+       end
+     end
+ 
+-  // First rise of cfg_req_ready after each rst_n release. A short rst_n
+-  // reaches the packet engine only after its release, so ready can still be
+-  // high from before the reset, and only a rise after a low counts.
++  // Rising edges with rst_n low in the last reset, and with rst_n high
++  // since its release. The tests keep both edges of rst_n off the clk edges.
++  int     low_edges        = 0;
++  int     high_edges       = 0;
++  bit     reset_reported   = 0;
+   bit     ready_seen       = 0;
+-  bit     ready_low        = 0;
+   longint ready_first_edge = 0;
+ 
+-  always @(negedge clk)
+-    if (rst_n !== 1'b1) begin
+-      ready_seen = 0;
+-      ready_low  = (cfg_req_ready !== 1'b1);
++  always @(posedge clk)
++    if (rst_n === 1'b0) begin
++      if (high_edges > 0) begin
++        low_edges      = 0;
++        reset_reported = 0;
++      end
++      high_edges = 0;
++      low_edges++;
+     end
+-    else if (!ready_seen) begin
+-      if (cfg_req_ready !== 1'b1)
+-        ready_low = 1;
+-      else if (ready_low) begin
+-        ready_seen       = 1;
+-        ready_first_edge = edge_count + 1;
++    else
++      high_edges++;
++
++  // reset values from the sixth edge of rst_n up to the rise of ready
++  always @(negedge clk)
++    if (!reset_reported && {cfg_req_ready, cfg_rsp_valid, trig_out} !== 3'b000) begin
++      if (rst_n === 1'b1 && high_edges < READY_AFTER_RELEASE) begin
++        reset_reported = 1;
++        fail($sformatf("%0d edges after a release of rst_n held low for %0d edges: cfg_req_ready %b, cfg_rsp_valid %b, trig_out %b",
++                       high_edges, low_edges, cfg_req_ready, cfg_rsp_valid, trig_out));
+       end
++      else if (rst_n !== 1'b1 && high_edges == 0 && low_edges >= RESET_OUTPUT_EDGE) begin
++        reset_reported = 1;
++        fail($sformatf("%0d edges into rst_n: cfg_req_ready %b, cfg_rsp_valid %b, trig_out %b",
++                       low_edges, cfg_req_ready, cfg_rsp_valid, trig_out));
++      end
++    end
++
++  // first cycle with cfg_req_ready high after each release
++  always @(negedge clk)
++    if (rst_n !== 1'b1)
++      ready_seen = 0;
++    else if (!ready_seen && cfg_req_ready === 1'b1) begin
++      ready_seen       = 1;
++      ready_first_edge = edge_count + 1;
+     end
+ 
+   always @(tap_tdo)
 --- a/tb/trg_tests_pkg.sv
 +++ b/tb/trg_tests_pkg.sv
-@@ -1528,12 +1528,18 @@
+@@ -1163,12 +1163,7 @@
+     tap_agent            tap;
+     longint              ready_rise_edge;
+     longint              release_edge;
+-
+-    // The rst_n release passes the two synchronizer flops, the top and
+-    // tile-pin reset registers, the tiles' own reset register and the
+-    // reset-done and ready registers, so the first request word is taken
+-    // seven edges after the edge that samples the release.
+-    localparam int READY_AFTER_RELEASE = 7;
++    longint              fall_edge;
+ 
+     function new(virtual trg_bench_if bus);
+       this.bus = bus;
+@@ -1264,51 +1259,37 @@
+     // Resets
+     // ========================================================================
+ 
+-    // rst_n between clock edges, ports checked
+-    task hold_reset(input int low_cycles);
+-      bit reported;
+-
+-      reported = 0;
+-      #(0.3 * bus.clk_period);
++    // Called at a falling edge of clk. rst_n falls and rises at the given
++    // fraction of a period after a falling edge, for whole clk cycles, and
++    // the bus monitor checks the ports.
++    task hold_reset(input int low_cycles, input real phase = 0.3);
++      #(phase * bus.clk_period);
++      fall_edge        = edge_count + 1;
+       bus.rst_n        = 1'b0;
+       bus.stream_check = 0;
+-
+-      for (int i = 1; i <= low_cycles; i++) begin
++      repeat (low_cycles)
+         @(negedge bus.clk);
+-        if (i > 5 && !reported &&
+-            (bus.cfg_req_ready !== 1'b0 || bus.cfg_rsp_valid !== 1'b0 || bus.trig_out !== 1'b0)) begin
+-          reported = 1;
+-          fail($sformatf("%0d cycles into rst_n: cfg_req_ready %b, cfg_rsp_valid %b, trig_out %b",
+-                         i, bus.cfg_req_ready, bus.cfg_rsp_valid, bus.trig_out));
+-        end
+-      end
+-
+-      release_rst();
++      release_rst(phase);
+     endtask
+ 
+     // rst_n release between clk edges
+-    task release_rst();
+-      #(0.3 * bus.clk_period);
++    task release_rst(input real phase = 0.3);
++      #(phase * bus.clk_period);
+       release_edge = edge_count + 1;
+       bus.rst_n    = 1'b1;
+       @(negedge bus.clk);
+     endtask
+ 
++    // At least a tenth of a period from either clk edge, before the rising
++    // edge or after it
++    function real reset_phase(bit after_rise);
++      return (after_rise ? 0.6 : 0.1) + $urandom_range(0, 300) / 1000.0;
++    endfunction
++
+     task wait_ready();
+       int     cycles;
+       longint first;
+ 
+-      // ready still high from before a short rst_n
+-      cycles = 0;
+-      while (bus.cfg_req_ready === 1'b1 && !bus.ready_low) begin
+-        @(negedge bus.clk);
+-        cycles++;
+-        if (cycles > 10) begin
+-          fatal("cfg_req_ready still high 10 cycles after the rst_n release");
+-          return;
+-        end
+-      end
+-
+       cycles = 0;
+       while (bus.cfg_req_ready !== 1'b1) begin
+         @(negedge bus.clk);
+@@ -1528,12 +1509,18 @@
        int          now [3];
        real         bits_per_cycle;
        real         decisions_per_cycle;
@@ -46,7 +210,7 @@
        if (errors != 0)
          return;
  
-@@ -1712,7 +1718,7 @@
+@@ -1712,7 +1699,7 @@
        cfg.check(ADDR_STATUS, 32'h0000_0000);
  
        // unmapped addresses
@@ -55,7 +219,108 @@
                     16'h4003, 16'h403F, 16'h4044, 16'h404F, 16'h4054, 16'h4FFF, 16'h5000,
                     16'h8000, 16'hFFFF};
        foreach (unmapped[i]) begin
-@@ -2711,23 +2717,207 @@
+@@ -1964,6 +1951,10 @@
+       logic [127:0] tap_out;
+       longint       from;
+       longint       taken;
++      int           cycles;
++      real          phase;
++      logic [31:0]  value;
++      bit           answered;
+ 
+       start_run();
+       write_probe_config();
+@@ -2066,6 +2057,80 @@
+         fail("no trigger after clearing LUT_LOST and arming");
+       disarm();
+       cfg.check(ADDR_STATUS, 32'h0000_0002, 32'h0000_000F);
++
++      // Shortest rst_n, +reset_cycles=N to try another. Each check runs
++      // with both edges of rst_n before the rising edge of clk, then after it.
++      if (!$value$plusargs("reset_cycles=%d", cycles))
++        cycles = RESET_CYCLES;
++      for (int round = 0; round < 2; round++) begin
++        // trig_out of an armed, triggering array
++        program_state(0, transition_word(SELECT_ALWAYS, 0, 1), transition_word(SELECT_NEVER, 0, 0));
++        cfg.write(ADDR_LUT_LOST, 32'h0);
++        arm();
++        wait_cycles(12);
++        phase = reset_phase(round[0]);
++        note($sformatf("armed array, rst_n of %0d cycles at %0.3f of a period after a falling edge", cycles, phase));
++        hold_reset(cycles, phase);
++        wait_ready();
++        wait_cycles(20);
++        if (!bus.trig_log.exists(fall_edge - 1))
++          fail($sformatf("trig_out low when rst_n fell before edge %0d", fall_edge));
++        if (count_triggers(fall_edge + RESET_OUTPUT_EDGE - 1, edge_count - 1) != 0)
++          fail($sformatf("trig_out high after edge %0d of a rst_n of %0d cycles at phase %0.3f",
++                         RESET_OUTPUT_EDGE, cycles, phase));
++
++        // response word held by cfg_rsp_ready low
++        bus.ready_mode = READY_LOW;
++        cfg.put_word(make_header(OP_READ, ADDR_ID), taken);
++        wait_cycles(10);
++        if (bus.cfg_rsp_valid !== 1'b1)
++          fail("no response offered 10 cycles after a read");
++        phase = reset_phase(round[0]);
++        note($sformatf("held response, rst_n of %0d cycles at %0.3f of a period after a falling edge", cycles, phase));
++        fork
++          hold_reset(cycles, phase);
++          begin
++            @(posedge bus.rst_n);
++            bus.ready_mode    = READY_HIGH;
++            bus.cfg_rsp_ready = 1'b1;
++          end
++        join
++        wait_ready();
++        wait_cycles(30);
++        if (bus.responses.size() != 0)
++          fail($sformatf("%0d response words taken after a rst_n of %0d cycles at phase %0.3f",
++                         bus.responses.size(), cycles, phase));
++        cfg.forget_responses();
++
++        // request offered from the first edge after the release
++        value    = $urandom;
++        answered = 0;
++        phase    = reset_phase(round[0]);
++        note($sformatf("first request, rst_n of %0d cycles at %0.3f of a period after a falling edge", cycles, phase));
++        fork
++          begin
++            hold_reset(cycles, phase);
++            wait_ready();
++          end
++          begin
++            @(posedge bus.rst_n);
++            cfg.write(tile_address(4 + round, 8'hC1), value);
++            answered = 1;
++          end
++          begin
++            @(posedge bus.rst_n);
++            for (int cycle = 0; cycle < 100 && !answered; cycle++)
++              @(negedge bus.clk);
++            if (!answered)
++              fatal($sformatf("request offered at the rst_n release not answered in 100 cycles, rst_n of %0d cycles at phase %0.3f",
++                              cycles, phase));
++          end
++        join
++        if (cfg.last_header_edge != ready_rise_edge)
++          fail($sformatf("header taken at edge %0d, cfg_req_ready rose for edge %0d",
++                         cfg.last_header_edge, ready_rise_edge));
++        cfg.check(tile_address(4 + round, 8'hC1), value);
++      end
+     endtask
+ 
+     // ========================================================================
+@@ -2222,7 +2287,7 @@
+ 
+       // every tile word back to 0 after the shortest rst_n allowed
+       sweep.fill_words();
+-      hold_reset(2);
++      hold_reset(RESET_CYCLES);
+       wait_ready();
+       sweep.reset_values();
+       note($sformatf("tile words after rst_n checked by edge %0d", edge_count));
+@@ -2711,23 +2776,207 @@
      endtask
  
      // ========================================================================
@@ -236,7 +501,7 @@
 +      disarm();
 +
 +      // rst_n clears the count
-+      hold_reset(4);
++      hold_reset(RESET_CYCLES);
 +      wait_ready();
 +      check_position('0, "after a second rst_n");
 +    endtask
@@ -483,7 +748,7 @@
 +    load(48'h1234_0000_0005, counted_from);
 +    tests.cfg.read(ADDR_TRIG_POS_LOW, value);
 +    tests.cfg.check(ADDR_TRIG_POS_HIGH, 32'h1234);
-+    tests.hold_reset(4);
++    tests.hold_reset(RESET_CYCLES);
 +    tests.wait_ready();
 +    tests.cfg.check(ADDR_TRIG_POS_HIGH, 32'h0);
 +    tests.check_position('0, "after rst_n");

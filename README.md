@@ -168,7 +168,7 @@ project's sign-off tool and only its SIGNOFF PASS counts as signed off.
 | `make eco-final` | Release 1.1: the patched sources, their synthesis, the netlist comparison and the ECO on the routed 1.0 top, to GDS (`build/trg_top_eco`) |
 | `make signoff-eco`, `make eco-checks` | `signoff run` on `signoff/trg_top_eco.toml`, and the project's checks on the ECO's database (flat, skew, Vt share, floorplan and chains, scan and MBIST simulation, four-state check of the patched RTL) |
 | `make release-eco` | `signoff run --release` on `signoff/trg_top_eco.toml`, the release bars against the figures in `runs/signoff.csv`, in `build/signoff/release_eco`; sign-off refuses `--release` with `--record`, so it runs after `make signoff-eco` |
-| `make bench-eco` | The ECO configuration's design, bench, mutants and coverage on the patched RTL, the loaded-start bench of the trigger position, and that bench against sign-off's surviving mutant 3 of the patch, which it must fail (CI) |
+| `make bench-eco` | The ECO configuration's design, bench, mutants and coverage on the patched RTL, the loaded-start bench of the trigger position, that bench against sign-off's surviving mutant 3 of the patch, which it must fail, and the reset test with a two-cycle `rst_n`, which must fail on `cfg_req_ready` high after the release, and with the six-cycle minimum, which must pass (CI) |
 | `make handoff-eco` | The hand-off views of release 1.1 in `build/handoff_eco`, from the ECO's database |
 | `make handoff` | The hand-off views of `trg_top` in `build/handoff`: merged GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, one SDC a mode, and a SHA-256 manifest that names the commit; each SDC is read back to equal slacks, the LEF is compared with the GDS (outline, pin shapes, labels) and the slow and fast Liberty models' port timing with the top's sign-off run (both added after release 1.0) |
 | `make floorplan-check-top` | The floorplan check on the placed top |
