@@ -327,9 +327,11 @@ Figure                                      Basis
 Timing through the SRAMs, every corner      The SRAM's abstract model has a typical view
                                             only, derated by 10% early and late
 Port timing model, slow and fast            The same typical SRAM view at every corner
-Power used for the static drop              Peak workload, each SRAM counted at 2.0 mW,
-                                            and at the floorplan each tile at 1.5 W/mm²
-                                            over its outline
+Power used for the static drop              Peak segment of the workload, each SRAM at
+                                            its typical view's 2.83 mW plus 2.0 mW, each
+                                            tile at its own sign-off figure, and at the
+                                            floorplan each tile at 1.5 W/mm² over its
+                                            outline
 Static drop of the top                      The power above, with M7's sheet resistance
                                             on M8 and M9, which have none in the platform
 ==========================================  ==============================================

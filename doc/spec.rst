@@ -857,10 +857,31 @@ Total       At 0.70 V                                                  166.0
 ==========  =========================================================  =========
 
 At this load the worst drop is 1.43% on VDD and 1.21% on VSS, within the
-top's 1.9% (R05). On the placed top the cells draw less, the load is
-145.9 mW, and the drop is 1.24% on VDD and 1.18% on VSS (R05). The platform
-gives M8 and M9 no resistance, so both are analysed with the sheet resistance
-of M7.
+top's 1.9% (R05). On the placed top, with each tile at 1.5 W/mm² over its
+present outline (10.85 mW) and the cells at 19.2 mW, the load is 138.0 mW
+and the drop is 1.67% on VDD, at SRAM 7, and 1.06% on VSS (R27).
+The platform gives M8 and M9 no resistance, so both are analysed with the
+sheet resistance of M7.
+
+Sign-off takes power and drop over the peak segment of the workload, the
+last 247 ns of its run (``FIGURE peak_start_ns`` to ``peak_end_ns``), in
+which every probe toggles in every cycle. Its figures on the routed levels
+are listed below (R27). The top counts each tile at the tile's own figure.
+Sign-off adds the 2.0 mW of each SRAM to the 2.83 mW that the SRAM's view
+gives for a read in every cycle, so the top's load is above the peak load
+defined above.
+
+============  ==============================================  ========  ========  ========
+Level         Load                                            Power     VDD drop  VSS drop
+============  ==============================================  ========  ========  ========
+``trg_tile``  Its cells                                       12.50 mW  0.46%     0.38%
+``trg_top``   8 tiles at 12.50 mW, 16 SRAMs at 4.84 mW, and   194.1 mW  1.68%     1.42%
+              its cells at 16.8 mW
+============  ==============================================  ========  ========  ========
+
+Both drops are within their shares. The top's worst VDD point lies at
+SRAM 7, the tile's at its south edge near x = 58.5 um. The top's figures
+rest on the typical-only SRAM model and are estimates.
 
 10 Port budgets
 ===============

@@ -11,7 +11,7 @@ trg_tile,excepted_endpoints,16
 trg_tile,exceptions,9
 trg_tile,hold_slack_ns,0.001548
 trg_tile,period_ns,1
-trg_tile,power_mw,3.40879
+trg_tile,power_mw,12.5009
 trg_tile,setup_slack_ns,0.003735
 trg_tile,synth_cells,23195
 trg_tile,timed_endpoints,38220
@@ -29,7 +29,7 @@ trg_top,exceptions,18
 trg_top,hold_slack_ns,0.015
 trg_top,max_delays_ns,1
 trg_top,period_ns,1
-trg_top,power_mw,81.3169
+trg_top,power_mw,194.127
 trg_top,setup_slack_ns,0
 trg_top,synth_cells,21016
 trg_top,timed_endpoints,46729

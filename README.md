@@ -132,8 +132,8 @@ Each figure names the run that made it (records in `runs/`); R22 is the
 | Die area (locked goals) | tile at most 7,240 um2, top at most 145,000 um2 | tile 7,233.5 um2, top 144,830 um2 (goals checks of both sign-offs) | R22 |
 | Channels between tiles | at most 12 um | 8 um | R04 |
 | SLVT share | at most 35% per level | tile 7.7% of cells (4.5% of area), top 5.2% (3.9%), both routed | R22 |
-| Static IR drop, top share | 1.9% at peak | VDD 1.21%, VSS 1.14% (top sign-off, an estimate) | R22 |
-| Static IR drop, tile share | 0.5% at peak | VDD 0.18%, VSS 0.19% (tile sign-off, fed over its top straps) | R22 |
+| Static IR drop, top share | 1.9% at peak | VDD 1.68%, VSS 1.42% over the workload's peak segment at 194.1 mW: tiles at their own 12.50 mW, each SRAM at its view's 2.83 mW plus 2.0 mW (top sign-off, an estimate) | R27 |
+| Static IR drop, tile share | 0.5% at peak | VDD 0.46%, VSS 0.38% over the workload's peak segment at 12.50 mW (tile sign-off, fed over its M6 straps) | R27 |
 | Clock skew | at most 100 ps over tiles and top | 77.2 ps at SS and 70.5 ps at FF over the registers of top and tiles and the SRAM clock pins; each tile's registers within 35.2 ps; clk port skew 20.0 ps at SS (top sign-off, at most 50 ps) | R22 |
 | Scan chains | tile chains within one flop; no top chain longer | tile: 4 chains of 1,340 flops; top: chains 32 to 35 of 1,013, 1,013, 1,013 and 1,012 flops with 184 lockup latches; all 36 channels shift on the signed-off netlists | R22 |
 | Scan chains, release 1.1 | as above | top chains 32 to 35 of 1,029, 1,029, 1,029 and 1,028 flops with 186 lockup latches; all 36 channels shift, and MBIST passes, on the ECO's routed netlist | R26 |
@@ -141,9 +141,9 @@ Each figure names the run that made it (records in `runs/`); R22 is the
 | Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; tile 30 of 30 and 19 of 20 | R22 |
 | Coverage | 90% of lines and branches | 100% and 100% on top and tile | R22 |
 
-The top's IR figure and its power (81.3 mW on the workload at TT, R22) rest
-on the typical-only SRAM model and on estimated tile and top power, so they
-are estimates.
+Power and static drop are signed off over the peak segment of the workload
+(247 ns, every probe toggling in every cycle). The top's figures (194.1 mW at
+TT, R27) rest on the typical-only SRAM model, so they are estimates.
 
 ## Using the repository
 
