@@ -297,3 +297,14 @@ typical-only model or on estimated power are estimates.
      - top: 8,603, 784, 462, 1, 0 by pass; ECO: 16 passes to 1, then 8 to 0; drc PASS
      - 730 cells added (64 flops), 0 moved; skew 81.5 ps (SS)
      - r26_clean_signoff_release_step.rst
+   * - R27
+     - 18c8956
+     - tile, top, top ECO (release 1.1)
+     - power and static drop over the workload's peak segment (247 ns) on rebuilt databases: tile 12.50 mW, VDD 0.46%, VSS 0.38%; top 194.1 mW, VDD 1.68%, VSS 1.42% (estimate); SIGNOFF PASS on trg_tile, trg_top and trg_top_eco (194.3 mW, same drops), every project check passes on both top databases, make release-eco passes (32 checks); router passes, flat timing, skew and every other recorded figure repeat R22's and R24's
+     - top 0 (latches, sign-off); flat 0 (SS)
+     - 0 (sign-off)
+     - top +15.0 (FF); flat +2.2 (FF)
+     - 0
+     - tile 11,768 to 0 in 6 passes; top 8,603, 784, 462, 1, 0; ECO: 16 passes to 1, then 8 to 0; drc PASS
+     - skew 77.2 ps (SS, 1.0)
+     - r27_peak_power_ir.rst

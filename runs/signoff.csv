@@ -47,7 +47,7 @@ trg_top_eco,exceptions,18
 trg_top_eco,hold_slack_ns,0.003368
 trg_top_eco,max_delays_ns,1
 trg_top_eco,period_ns,1
-trg_top_eco,power_mw,81.4668
+trg_top_eco,power_mw,194.25
 trg_top_eco,setup_slack_ns,0
 trg_top_eco,synth_cells,21484
 trg_top_eco,timed_endpoints,47313

@@ -57,6 +57,21 @@ handoff` for those of 1.0. The files that build 1.0 (`rtl/`, `tb/`,
 `model/`, `sdc/` and the 1.0 stages of `flow/`) are those of 1.0, so `make
 signoff SIGNOFF_TO=xcheck` at the 1.1 commit builds 1.0 alone.
 
+**After release 1.1.** Sign-off takes power and static drop over the peak
+segment of the workload, in which every probe toggles in every cycle, and
+not over the whole run. At that load the tile draws 12.50 mW and the top
+194.1 mW, and both drops are within their shares with no change to the grid
+(run R27). The release 1.1 testbench fails when `cfg_req_ready`,
+`cfg_rsp_valid` or `trig_out` is high after `rst_n` has been low for the
+six-cycle minimum (Cassino-TRG interface, section 9.1), and checks a
+request in the first cycle after the release. R27 built both levels and the
+ECO again with an empty build folder and gave SIGNOFF PASS on `trg_tile`
+and `trg_top` (1.0) and `trg_top_eco` (1.1, 194.3 mW, the same drops) with
+these configurations, every project check passed on both top databases, and
+the release run of 1.1 (`make release-eco`) passed (32 checks). The files
+that build 1.0 differ from 1.0's only in a comment of
+`sdc/trg_top/flow.sdc`, and R27's top repeats R22's router passes.
+
 **Release 1.0** is commit 293c1c3, which records R22 and its release runs
 (message "Release 1.0: ..."). Its design, constraints and flow are those of
 262b04d; it adds the records, the recorded figures in `runs/signoff.csv`,
@@ -106,6 +121,7 @@ None of these is a miss of a sign-off check.
 | Surviving mutant of the patch | Sign-off's bench never counts past 2^32, so its mutant 3 (the high half's copy enabled outside the response state) survives there; the loaded-start bench fails with it, checked in `make bench-eco` (R24) |
 | Hold at the new scan stitch | +3.4 ps at FF in sign-off, `u_trg_cfg.dropped[4]` to a new flop's scan input, against +15.0 ps for 1.0's worst hold |
 | One-piece clean run | Neither 1.1 run went in one piece: R25 was resumed from the top's GDS step after the kernel's memory limit stopped the top's routing, R26 from the ECO's sign-off after sign-off refused `--record` with `--release` in one run (see the status above). No uninterrupted `make signoff` has run at the release commit |
+| Reset checks of the bench | The bench has no delays, so the outputs take their reset values at the fourth edge of `rst_n` while the monitor requires them only from the documented sixth; the 1,000 ps path from the pin is not modelled, the bound of 8 cycles on `cfg_req_ready` after the release is checked only as the design's 7 edges, and sign-off's reset run draws the same six phases in every run (seed 1) |
 | Run time of `make signoff` | The steps of R26 add up to 20,618 s (5 h 44 min) for one uninterrupted run, within one session but over the aim of five hours |
 
 ## Targets and results
